@@ -1,0 +1,459 @@
+NEATH-VFB interface
+===================
+
+NEATH-VFB takes 8-bit radar video on a source-synchronous bus, keeps six scans of a 256-line by 128-cell guard-zone window, and sends a 32-bit detection record for every cell whose best velocity hypothesis scores at or above a programmed threshold. A host configures it over SPI. This document gives what is seen at the pins and in the registers, fully enough to verify the chip from. The reference model in ``model/`` follows it.
+
+Numbers in this document are decimal unless written with ``0x``. Bit fields are written high to low, as ``[15:8]``. A line is an azimuth line and a cell is a range cell.
+
+Pins
+----
+
+Every signal pin is a pad of the kit's I/O library. Every output drives 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - own
+     - north
+     - core clock, 118 MHz; scan clock in test mode
+   * - ``rst_n``
+     - in
+     - async
+     - north
+     - chip reset, active low
+   * - ``vid_clk``
+     - in
+     - own
+     - west
+     - video clock, 40 MHz at most
+   * - ``vid_data[7:0]``
+     - in
+     - ``vid_clk``
+     - west
+     - amplitude sample, unsigned
+   * - ``vid_valid``
+     - in
+     - ``vid_clk``
+     - west
+     - a sample is present in this cycle
+   * - ``vid_sol``
+     - in
+     - ``vid_clk``
+     - west
+     - this sample is the first of a line
+   * - ``vid_sos``
+     - in
+     - ``vid_clk``
+     - west
+     - this sample is the first of a scan
+   * - ``det_clk``
+     - out
+     - own
+     - east
+     - forwarded detection clock, ``clk`` divided by 2
+   * - ``det_data[15:0]``
+     - out
+     - ``det_clk``
+     - east
+     - one half of a detection record
+   * - ``det_valid``
+     - out
+     - ``det_clk``
+     - east
+     - ``det_data`` holds a beat
+   * - ``det_last``
+     - out
+     - ``det_clk``
+     - east
+     - the beat is the second beat of a record
+   * - ``det_ready``
+     - in
+     - ``det_clk``
+     - east
+     - the host takes a beat at the next rising edge of ``det_clk``
+   * - ``spi_sck``
+     - in
+     - own
+     - north
+     - SPI clock, mode 0, 20 MHz at most
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sck``
+     - north
+     - SPI select, active low
+   * - ``spi_mosi``
+     - in
+     - ``spi_sck``
+     - north
+     - SPI data in
+   * - ``spi_miso``
+     - out, three-state
+     - ``spi_sck``
+     - north
+     - SPI data out, driven only while ``spi_cs_n`` is low
+   * - ``irq``
+     - out
+     - ``clk``
+     - north
+     - interrupt, active high level
+   * - ``test_mode``
+     - in
+     - static
+     - south
+     - 1 selects test mode
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - south
+     - 1 shifts the scan chains
+   * - ``scan_in[3:0]``
+     - in
+     - ``clk``
+     - south
+     - scan chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - ``clk``
+     - south
+     - scan chain outputs
+
+``test_mode`` must be 0 and ``scan_en`` 0 in operation. With ``test_mode`` at 1 every register is clocked by ``clk`` and every reset is driven by ``rst_n`` directly.
+
+Board timing
+------------
+
+All figures are at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - requirement
+   * - ``vid_data``, ``vid_valid``, ``vid_sol``, ``vid_sos``
+     - ``vid_clk`` rising
+     - valid from 6 ns before to 3 ns after the edge
+   * - ``det_data``, ``det_valid``, ``det_last``
+     - ``det_clk`` rising
+     - the host needs 4 ns setup and 2 ns hold, with 0.5 ns of board skew
+   * - ``det_ready``
+     - ``det_clk`` rising
+     - changes only from 1 ns to 5 ns after a rising edge
+   * - ``spi_mosi``
+     - ``spi_sck`` rising
+     - changes only from 10 ns after an edge to 10 ns before the next
+   * - ``spi_cs_n``
+     - ``spi_sck`` rising
+     - falls at least 50 ns before the first rising edge of a frame, rises at least 25 ns after its last falling edge, and stays high for at least 50 ns
+   * - ``spi_miso``
+     - ``spi_sck`` falling
+     - valid within 20 ns of the edge
+   * - ``rst_n``
+     - none
+     - low for at least 100 ns; the first SPI frame starts at least 100 ns after it rises
+   * - ``scan_en``, ``scan_in``
+     - ``clk`` rising, test mode
+     - valid from 10 ns before to 2 ns after the edge, at 25 MHz
+   * - ``scan_out``
+     - ``clk`` rising, test mode
+     - valid 10 ns before the next edge
+
+Video ingest
+------------
+
+A sample is taken at each rising edge of ``vid_clk`` at which ``vid_valid`` is 1. ``vid_sol``, ``vid_sos`` and ``vid_data`` are read only with ``vid_valid``. A sample with ``vid_sos`` at 1 starts a scan and a line, whatever ``vid_sol`` is.
+
+Within a scan, lines are counted from 0 at the sample with ``vid_sos`` and samples from 0 at each line's first sample. Both counts stop at 65,535. The window is the 256 lines from line ``WIN_AZ_START`` and, within each, the 128 samples from sample ``WIN_RG_START``. Window line ``a`` (0 to 255) and window cell ``r`` (0 to 127) are the line and sample less these starts.
+
+Each window sample ``x`` is quantized against the thresholds ``T1``, ``T2`` and ``T3`` as
+
+   q = (x >= T1) + (x >= T2) + (x >= T3)
+
+so ``q`` is 0 to 3 whatever the order of the thresholds. Cells pack 32 to a 64-bit word. Word ``w`` of a line holds cells ``32w`` to ``32w + 31``, with cell ``32w + i`` in bits ``[2i+1:2i]``.
+
+A window line ends at its cell 127, at the next line start, or at the next scan start, whichever comes first. A line that ends before cell 127 is a short line. Its missing cells are 0 and it is counted in ``SHORT_LINES``. A window line that has started always yields its four words, so a window line of which no cell lies inside the line (a line shorter than ``WIN_RG_START`` samples) yields four zero words and is also short.
+
+The ingest holds 16 words, four lines. A window line is dropped whole when, at its start, fewer than four words of room are left. A dropped line is counted in ``LINES_DROPPED`` and sets ``IRQ_STATUS.dropped``. A dropped line reads as zeros in the history, like a line that never arrived.
+
+After ``rst_n`` or an ingest reset the ingest takes nothing until the next scan start.
+
+Settings
+~~~~~~~~
+
+``WIN_AZ_START``, ``WIN_RG_START``, ``THRESH_LO`` and ``THRESH_HI`` are written in the core and take effect in the ingest at the first scan start after the write has reached it, which is at most about 4 ``vid_clk`` and 4 ``clk`` cycles after the SPI frame ends. A scan therefore always uses one set of settings. The first scan that uses new settings clears the valid bits of every history slot (see below), so records resume once five whole scans have been taken with the new settings. Writing a setting with its present value counts as a change.
+
+Scan history
+------------
+
+The history holds six scans in six slots. The newest scan is written into the slot that held the oldest. Age 0 is the newest scan, and age ``k`` (1 to 5) the scan ``k`` scans before it.
+
+A scan starts in the history with the first word that the ingest took after a scan start. A scan ends when its line 255 has been written or when the next scan starts. Lines of a scan that did not arrive, whether past the last line before the next scan start, skipped, or dropped, are written as zeros. They get no pass and no records. The write takes two words a cycle.
+
+A slot is valid once a whole scan has been written into it. Records are sent for a line only while the slots of ages 1 to 5 are all valid. Every valid bit is cleared by
+
+- ``rst_n`` and the engine reset,
+- the first scan that uses new settings,
+- the first scan after an ingest reset,
+- a scan start at which one or more whole scans were skipped, because every line of them was dropped or the ingest was in reset.
+
+The first scan after a clear is number 0 in the record, and each later scan adds 1. After the engine reset the history discards words until the next scan start.
+
+Hypotheses
+----------
+
+The grid holds 128 entries. Entry ``h`` is a 16-bit word written through ``GRID_INDEX`` and ``GRID_DATA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[15:8]``
+     - ``va``
+     - azimuth velocity, signed, quarter lines a scan
+   * - ``[7:0]``
+     - ``vr``
+     - range velocity, signed, quarter cells a scan
+
+A pass scores the first ``H`` entries, ``H`` = ``GRID_COUNT`` (1 to 128; 0 gives no pass, and larger values count as 128). A target on hypothesis ``h`` at line ``a`` and cell ``r`` of the newest scan was at line ``a - La(h, k)`` and cell ``r - Lr(h, k)`` of the scan of age ``k``, where
+
+   La(h, k) = floor((k * va + 2) / 4),   Lr(h, k) = floor((k * vr + 2) / 4)
+
+are the offsets rounded to whole lines and cells, half up.
+
+Hypotheses are taken in groups of ``LANES`` (4 in this chip): group ``g`` holds entries ``g * LANES`` to ``g * LANES + LANES - 1`` that are below ``H``. Every member of a group reads one line and one pair of adjacent words of each older scan, so a member counts only where the group rule holds. For each age ``k`` from 1 to 5, let ``D(k)`` be the least ``Lr(h, k)`` over the group and ``j(k) = floor(D(k) / 32)``. Member ``h`` is valid when, for every ``k``,
+
+- ``Lr(h, k) <= 32 * j(k) + 32``, and
+- ``La(h, k)`` equals ``La`` of the group's first member.
+
+An invalid member gives no score, and sets ``STATUS.grid_error`` and ``IRQ_STATUS.grid_error``. Four adjacent quarter-cell velocities of one sign with one azimuth velocity always make a valid group for the window's 128 cells.
+
+Scores and records
+------------------
+
+For the newest line ``a`` and each cell ``r``, hypothesis ``h`` scores
+
+   S(h, r) = q0(a, r) + sum over k = 1 to 5 of qk(a - La(h, k), r - Lr(h, k))
+
+where ``qk`` is the quantized cell of the scan of age ``k``, and a line or cell outside 0 to 255 or 0 to 127 reads 0. ``S`` is 0 to 18. The best score of a cell is the highest ``S`` over the valid hypotheses, and its hypothesis is the lowest ``h`` that reaches it. A cell with no valid hypothesis has no best score.
+
+A pass runs for each window line that arrived whole, while ``CTRL.run`` is 1 and ``H`` is not 0. It sends a record for each cell whose best score is at least ``DET_THRESH``, provided the slots of ages 1 to 5 are valid. ``GRID_COUNT`` and ``DET_THRESH`` are read once at the start of each pass. Records leave in the order of the lines, and by cell within a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:24]``
+     - window line ``a``
+   * - ``[23:17]``
+     - window cell ``r``
+   * - ``[16:10]``
+     - hypothesis ``h``
+   * - ``[9:5]``
+     - best score
+   * - ``[4:0]``
+     - scan number, modulo 32
+
+A 128-hypothesis pass takes 128 ``clk`` cycles, one group of four a cycle, and ``PASS_CYCLES`` holds the longest pass seen. A pass may start late when the detection port is slow: the engine starts each 32-cell segment only once the records of the segment before the previous one are in the detection queue. When lines then arrive faster than passes end, the ingest drops lines as above.
+
+Detection port
+--------------
+
+``det_clk`` runs at half the ``clk`` rate whenever ``clk`` runs. A record leaves as two beats, ``[31:16]`` first with ``det_last`` at 0, then ``[15:0]`` with ``det_last`` at 1. A beat is transferred at a rising edge of ``det_clk`` at which ``det_valid`` and ``det_ready`` are both 1. ``det_data``, ``det_valid`` and ``det_last`` change only after a falling edge of ``det_clk``, half a period before the host's sampling edge. ``det_valid`` stays 1 and the beat stays unchanged until the beat is taken. The port carries one beat a ``det_clk`` cycle, so one record every four ``clk`` cycles.
+
+The chip queues 8 records. Records are never dropped at the port: a full queue holds up the engine.
+
+SPI
+---
+
+The target works in mode 0: ``spi_sck`` idles low, both ends sample on the rising edge and change on the falling edge, and bits go most significant first. A frame starts when ``spi_cs_n`` falls and ends when it rises.
+
+The first byte is the command: bit 7 is 1 for a read and 0 for a write, and bits 6 to 0 are the register address.
+
+- A write follows the command with 16 data bits. Every further 16 bits in the same frame write the same address again, which loads the grid in one frame. Bits after the last whole 16 are discarded.
+- A read follows the command with one turnaround byte, whose MOSI bits are ignored, and then 16 data bits on ``spi_miso``. The value is taken in the core during the turnaround byte. ``spi_miso`` is 0 outside the data bits, and after them, while ``spi_cs_n`` is low.
+
+``spi_miso`` is high impedance while ``spi_cs_n`` is high. The frame's bit count and shift register are held in reset while ``spi_cs_n`` is high or ``rst_n`` is low, so the first rising edge of ``spi_sck`` after ``spi_cs_n`` falls is always the first bit of a frame. A frame during which ``rst_n`` is low is lost. Edges after ``rst_n`` rises and before ``spi_cs_n`` rises are taken as a new frame, so the host ends the frame first.
+
+A write reaches the register within 4 ``clk`` cycles of the rising edge of its last data bit. Two writes in one frame are 16 SCK cycles apart, so every write lands.
+
+Registers
+---------
+
+Registers are 16 bits. Unused bits read 0 and ignore writes. An address not listed reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``ID``
+     - read
+     - ``0x5646``
+     - chip identifier
+   * - ``0x01``
+     - ``CTRL``
+     - read, write
+     - ``0x0000``
+     - ``[0]`` run, ``[1]`` engine reset, ``[2]`` ingest reset, ``[3]`` detection reset
+   * - ``0x02``
+     - ``STATUS``
+     - read
+     - ``0x0000``
+     - ``[0]`` busy, ``[1]`` slots valid, ``[2]`` grid error (sticky), ``[3]`` refused write (sticky)
+   * - ``0x03``
+     - ``IRQ_STATUS``
+     - read, write 1 to clear
+     - ``0x0000``
+     - ``[0]`` dropped, ``[1]`` grid error, ``[2]`` refused write, ``[3]`` scan done
+   * - ``0x04``
+     - ``IRQ_ENABLE``
+     - read, write
+     - ``0x0000``
+     - same bits as ``IRQ_STATUS``
+   * - ``0x05``
+     - ``WIN_AZ_START``
+     - read, write
+     - ``0x0000``
+     - first window line of a scan
+   * - ``0x06``
+     - ``WIN_RG_START``
+     - read, write
+     - ``0x0000``
+     - first window sample of a line
+   * - ``0x07``
+     - ``THRESH_LO``
+     - read, write
+     - ``0x8040``
+     - ``[7:0]`` T1, ``[15:8]`` T2
+   * - ``0x08``
+     - ``THRESH_HI``
+     - read, write
+     - ``0x00C0``
+     - ``[7:0]`` T3
+   * - ``0x09``
+     - ``DET_THRESH``
+     - read, write
+     - ``0x000C``
+     - ``[4:0]`` least best score that sends a record
+   * - ``0x0A``
+     - ``GRID_COUNT``
+     - read, write
+     - ``0x0080``
+     - ``[7:0]`` hypotheses in a pass
+   * - ``0x0B``
+     - ``GRID_INDEX``
+     - read, write
+     - ``0x0000``
+     - ``[6:0]`` entry that ``GRID_DATA`` reaches
+   * - ``0x0C``
+     - ``GRID_DATA``
+     - read, write
+     - entry value
+     - entry ``GRID_INDEX``; a write then adds 1 to ``GRID_INDEX``, modulo 128
+   * - ``0x10``
+     - ``LINES_DROPPED``
+     - read, write clears
+     - ``0x0000``
+     - lines dropped at the ingest, stops at ``0xFFFF``
+   * - ``0x11``
+     - ``SHORT_LINES``
+     - read, write clears
+     - ``0x0000``
+     - short window lines, stops at ``0xFFFF``
+   * - ``0x12``
+     - ``RECORDS``
+     - read, write clears
+     - ``0x0000``
+     - records whose second beat was taken, modulo 65,536
+   * - ``0x13``
+     - ``SCANS``
+     - read, write clears
+     - ``0x0000``
+     - scans ended in the history, modulo 65,536
+   * - ``0x14``
+     - ``PASS_CYCLES``
+     - read, write clears
+     - ``0x0000``
+     - longest pass in ``clk`` cycles, from its first group to its last, both counted
+
+The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history.
+
+``STATUS.busy`` is 1 from the start of a pass until its last group has left the engine. ``STATUS.slots_valid`` is 1 while the slots of ages 1 to 5 are valid.
+
+``CTRL.run`` at 0 stops the engine at the end of the pass in progress. Lines are still written into the history, so the scans stay whole. A write to ``GRID_DATA`` or ``GRID_COUNT`` while ``CTRL.run`` or ``STATUS.busy`` is 1 is refused: nothing changes, ``GRID_INDEX`` included, and ``STATUS.refused`` and ``IRQ_STATUS.refused`` are set.
+
+Resets
+------
+
+Each reset bit of ``CTRL`` holds its unit in reset while it is 1. The host writes it to 1 and then to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - after it ends
+   * - ``rst_n`` low
+     - every register to its reset value; the SPI frame as below
+     - the ingest waits for a scan start; the history for its first scan
+   * - engine reset
+     - stops the pass in progress and discards its records that are not yet queued; clears the slot valid bits and the scan number; empties the newest-line store
+     - the history discards words until the next scan start; counters and registers keep their values
+   * - ingest reset
+     - empties the ingest queue, resetting its write and read pointers together; drops the line in progress without counting it
+     - the ingest waits for a scan start, and that scan clears the slot valid bits
+   * - detection reset
+     - empties the detection queue, resetting its write and read pointers together; ``det_valid`` goes to 0 at once, and a record of which one beat was taken is lost
+     - the port sends the next record queued after the reset ends; the engine waits while the reset lasts
+   * - ``spi_cs_n`` high
+     - resets the SPI frame's bit count and shift register
+     - the next rising edge of ``spi_sck`` is the first bit of a frame
+
+No port takes a transfer while the logic behind it is in reset: the ingest ignores video, the detection port holds ``det_valid`` at 0, and a register write or read waits in the SPI clock domain until the core leaves ``rst_n``'s reset, which takes 3 ``clk`` cycles. Each unit takes a transfer in the first cycle after its reset ends: a video sample with ``vid_sos`` in the first ``vid_clk`` cycle after the ingest's reset synchronizer releases, a beat in the first ``det_clk`` cycle, and an SPI frame 100 ns after ``rst_n`` rises.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SPI write of ``DET_THRESH`` during a pass
+     - the pass uses the old value; the next pass the new one
+   * - SPI write of a window or threshold register during a scan
+     - the scan in progress keeps the old settings; the next scan uses the new ones and clears the valid bits
+   * - SPI write of ``GRID_DATA`` or ``GRID_COUNT`` while running
+     - refused, as above
+   * - SPI write of ``CTRL`` setting run to 0 during a pass
+     - the pass ends and sends its records; no new pass starts
+   * - SPI read of a counter that changes
+     - the value at one ``clk`` cycle during the turnaround byte; which cycle is free
+   * - SPI write that clears a counter in the cycle that it counts
+     - the count is lost; the counter reads 0 afterwards
+   * - new scan's first word against the old scan's last pass
+     - the write waits until that pass has ended; the ingest queue holds the words
+   * - next line's word against the pass of the line before
+     - word ``w`` of the next line waits until segment ``w`` of the pass has left the lane inputs
+   * - full detection queue
+     - the engine waits before starting a segment; no record is lost
+   * - full ingest queue at a window line's start
+     - the line is dropped whole and counted
+   * - short line
+     - padded with zeros, counted, passed as a whole line
+   * - scan start before line 255
+     - the remaining lines read as zeros and get no pass
