@@ -160,7 +160,7 @@ All figures are at the pins.
      - low for at least 100 ns; the first SPI frame starts at least 100 ns after it rises
    * - ``scan_en``, ``scan_in``
      - ``clk`` rising, test mode
-     - valid from 10 ns before to 2 ns after the edge, at 25 MHz
+     - change only from 2 ns to 10 ns after the edge, at 25 MHz, because falling-edge registers at the scan-in end of a chain sample at mid-period
    * - ``scan_out``
      - ``clk`` rising, test mode
      - valid 10 ns before the next edge
@@ -187,7 +187,7 @@ After ``rst_n`` or an ingest reset the ingest takes nothing until the next scan 
 Settings
 ~~~~~~~~
 
-``WIN_AZ_START``, ``WIN_RG_START``, ``THRESH_LO`` and ``THRESH_HI`` are written in the core and take effect in the ingest at the first scan start after the write has reached it, which is at most about 4 ``vid_clk`` and 4 ``clk`` cycles after the SPI frame ends. A scan therefore always uses one set of settings. The first scan that uses new settings clears the valid bits of every history slot (see below), so records resume once five whole scans have been taken with the new settings. Writing a setting with its present value counts as a change.
+``WIN_AZ_START``, ``WIN_RG_START``, ``THRESH_LO`` and ``THRESH_HI`` are written in the core and take effect in the ingest at the first scan start after the write has reached it, which is at most about 4 ``vid_clk`` and 4 ``clk`` cycles after the SPI frame ends when no earlier settings write is still crossing. A write made while an earlier one is crossing follows it once the earlier one is acknowledged. A scan therefore always uses one set of settings. The first scan that uses new settings clears the valid bits of every history slot (see below), so records resume once five whole scans have been taken with the new settings. Writing a setting with its present value counts as a change.
 
 Scan history
 ------------
@@ -234,7 +234,7 @@ Hypotheses are taken in groups of ``LANES`` (4 in this chip): group ``g`` holds 
 - ``Lr(h, k) <= 32 * j(k) + 32``, and
 - ``La(h, k)`` equals ``La`` of the group's first member.
 
-An invalid member gives no score, and sets ``STATUS.grid_error`` and ``IRQ_STATUS.grid_error``. Four adjacent quarter-cell velocities of one sign with one azimuth velocity always make a valid group for the window's 128 cells.
+An invalid member gives no score, and sets ``STATUS.grid_error`` and ``IRQ_STATUS.grid_error``. Four adjacent quarter-cell velocities of one sign with one azimuth velocity make a valid group unless, at some age, their offsets do not fit one interval from ``32j`` to ``32j + 32``. For example, ``vr`` of 24 to 27 gives age-5 offsets of 30, 31, 33 and 34 and is not valid, so the grid must be chosen with the rule in view.
 
 Scores and records
 ------------------
@@ -268,7 +268,7 @@ A 128-hypothesis pass takes 128 ``clk`` cycles, one group of four a cycle, and `
 Detection port
 --------------
 
-``det_clk`` runs at half the ``clk`` rate whenever ``clk`` runs. A record leaves as two beats, ``[31:16]`` first with ``det_last`` at 0, then ``[15:0]`` with ``det_last`` at 1. A beat is transferred at a rising edge of ``det_clk`` at which ``det_valid`` and ``det_ready`` are both 1. ``det_data``, ``det_valid`` and ``det_last`` change only after a falling edge of ``det_clk``, half a period before the host's sampling edge. ``det_valid`` stays 1 and the beat stays unchanged until the beat is taken. The port carries one beat a ``det_clk`` cycle, so one record every four ``clk`` cycles.
+``det_clk`` runs at half the ``clk`` rate whenever ``clk`` runs and ``rst_n`` is high. It is held low while ``rst_n`` is low. A record leaves as two beats, ``[31:16]`` first with ``det_last`` at 0, then ``[15:0]`` with ``det_last`` at 1. A beat is transferred at a rising edge of ``det_clk`` at which ``det_valid`` and ``det_ready`` are both 1. ``det_data``, ``det_valid`` and ``det_last`` change only after a falling edge of ``det_clk``, half a period before the host's sampling edge. ``det_valid`` stays 1 and the beat stays unchanged until the beat is taken. The port carries one beat a ``det_clk`` cycle, so one record every four ``clk`` cycles.
 
 The chip queues 8 records. Records are never dropped at the port: a full queue holds up the engine.
 
@@ -417,7 +417,7 @@ Each reset bit of ``CTRL`` holds its unit in reset while it is 1. The host write
      - empties the ingest queue, resetting its write and read pointers together; drops the line in progress without counting it
      - the ingest waits for a scan start, and that scan clears the slot valid bits
    * - detection reset
-     - empties the detection queue, resetting its write and read pointers together; ``det_valid`` goes to 0 at once, and a record of which one beat was taken is lost
+     - empties the detection queue, resetting its write and read pointers together; ``det_valid`` goes to 0 at the next falling edge of ``det_clk``, so the host's setup and hold still hold, and a record of which one beat was taken is lost
      - the port sends the next record queued after the reset ends; the engine waits while the reset lasts
    * - ``spi_cs_n`` high
      - resets the SPI frame's bit count and shift register

@@ -1,0 +1,10 @@
+NEATH-VFB
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

@@ -1,0 +1,552 @@
+NEATH-VFB design
+================
+
+NEATH-VFB is a velocity-filter-bank scan correlator for marine radar. It sits between the receiver's digitizer and the display processor, quantizes the video inside a guard-zone window of 256 azimuth lines by 128 range cells, keeps the last six scans in twelve 512x64 SRAMs, and scores up to 128 constant-velocity hypotheses for each cell of a new line. A cell whose best score reaches a programmed threshold leaves the chip as a 32-bit detection record.
+
+The chip is built in IHP SG13G2 with a core clock of 118 MHz (8.474 ns) at the slow corner. It is signed off and laid out flat as one level, ``neath_vfb``, which holds the pad ring and one ``vfb_core``. The four lanes share a 640-bit age bus and feed one reduction, so a partition boundary would cut the widest bus of the design. The sizing parameter ``LANES`` (3 to 6) is the number of hypotheses scored per cycle. It is 4 in this document until trial synthesis sets it.
+
+Pins, registers, records and the behaviour seen at the ports are specified in NEATH-VFB interface. This document does not repeat them, and where the two differ the interface applies.
+
+Function
+--------
+
+Window and quantizing
+~~~~~~~~~~~~~~~~~~~~~
+
+The ingest takes 8-bit samples on ``vid_clk``, keeps those inside the window, quantizes each to 2 bits against three thresholds and packs 32 cells into a 64-bit word. A window line is therefore four words. The window, the quantizing rule and the packing are given in NEATH-VFB interface, section Video ingest.
+
+Scan history
+~~~~~~~~~~~~
+
+Six scans are kept in six slots. Slot ``s`` (0 to 5) is bank ``e<s>`` for the even words of a line and bank ``o<s>`` for the odd words. Word ``w`` of window line ``a`` is at address ``2a + (w >> 1)`` of the bank of its parity, and a 512-entry bank holds 256 lines of two words. Because two adjacent words are always one even and one odd word, one cycle reads any word pair of a scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - slot
+     - words of a line
+     - address of word ``w`` of line ``a``
+   * - ``e0`` to ``e5``
+     - 0 to 5
+     - 0 and 2
+     - ``2a + (w >> 1)``
+   * - ``o0`` to ``o5``
+     - 0 to 5
+     - 1 and 3
+     - ``2a + (w >> 1)``
+
+The newest scan is written into the slot that held the oldest. With ``n`` the newest slot, age ``k`` is held in slot ``(n - k) mod 6``. Only the newest slot is written and only the five older slots are read, and a single-port macro does not see a read and a write in one cycle. The one place where the two could meet, at a scan boundary, is resolved by the write path waiting (see Scan boundary and valid slots).
+
+Hypotheses and groups
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid table holds 128 entries, each an azimuth and a range velocity in quarter lines and quarter cells a scan. A pass scores the newest line against the first ``H`` entries, in groups of ``LANES`` entries, one group a cycle. The members of a group share one azimuth line and one pair of adjacent words of each older scan. Each cycle therefore reads ten words, one pair from each of the five older scans. Each lane then has its own range shift within the pair. The group rule, the rounding of offsets to whole lines and cells, and the score are given in NEATH-VFB interface, section Hypotheses. The sequencer checks the rule for each lane and age, masks a lane whose window leaves the pair, and sets the sticky grid error.
+
+Quarter-cell velocities let a full grid meet the rule. Of the 64 groups of four adjacent range velocities that begin at a multiple of four quarter cells, 56 are valid with any single azimuth velocity. The other eight, which begin at ``4m`` quarter cells for ``m`` = -26, -13, -11, -7, 6, 19, 21 and 25, cross a word boundary at age 3 or age 5. For example ``vr`` = 24 to 27 gives age-5 offsets of 30, 31, 33 and 34 cells, which straddle cell 32. A 128-hypothesis grid takes its 32 groups from the 56 valid ones (NEATH-VFB design review, row D1).
+
+Lanes and scores
+~~~~~~~~~~~~~~~~
+
+Each lane has five range shifters, one for each older age, which cut the lane's 32-cell window out of the age's word pair, and 32 adder trees, which sum the six 2-bit cells of ages 0 to 5 into a score of 0 to 18. Lines and cells outside the window read as zero.
+
+Reduction and records
+~~~~~~~~~~~~~~~~~~~~~
+
+The reduction keeps the best score and its hypothesis for each of the 32 cells of a segment, over the lanes and groups of the pass. A later hypothesis replaces the kept one only with a higher score, and within a group the lower lane wins a tie. Because groups are issued in entry order, the kept hypothesis is the lowest one that reaches the best score. At the end of a segment the 32 results move to the emit buffer, which puts a record for each cell whose score reaches ``DET_THRESH`` into the detection queue. The record is given in NEATH-VFB interface, section Scores and records.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``vfb_video_ingest``
+     - ``clk_vid``
+     - window gating, quantizing, packing, line completion, the queue entry fields
+   * - ``vfb_async_fifo``
+     - ``clk_vid`` to ``clk_core``
+     - the 16-entry ingest queue with Gray pointers
+   * - ``vfb_history``
+     - ``clk_core``
+     - slot rotation, age map, valid bits, scan number, zero fill, newest-line register, write path, the twelve ``vfb_bank``
+   * - ``vfb_bank``
+     - ``clk_core``
+     - ``vfb_sram`` around ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with its address, control and write-data register and its read-data register beside the macro
+   * - ``vfb_sequencer``
+     - ``clk_core``
+     - group issue, each age's line and word pair, lane shifts and masks, the segment-start rule
+   * - ``vfb_grid_table``
+     - ``clk_core``
+     - 128 entries of 16 bits, written over SPI while the engine is stopped
+   * - ``vfb_crossbar``
+     - ``clk_core``
+     - slot-to-age select of the ten read words
+   * - ``vfb_lane`` (``LANES`` of them)
+     - ``clk_core``
+     - five ``vfb_range_shift`` and 32 six-input adder trees
+   * - ``vfb_reduce``
+     - ``clk_core``
+     - best score and hypothesis per cell, emit buffer
+   * - ``vfb_det_out``
+     - ``clk_core``, ``clk_det``
+     - detection queue, two-beat output with valid, last and ready
+   * - ``vfb_spi_target``, ``vfb_regs``
+     - ``clk_spi``, ``clk_core``
+     - mode-0 SPI target, configuration and status registers, interrupt
+   * - ``vfb_sync``, ``vfb_reset_sync``, ``vfb_clock_gate``, ``vfb_clock_mux``
+     - any
+     - synchronizers, reset synchronizers, ``sg13g2_slgcp_1`` clock gates, test clock select
+
+Pipeline
+--------
+
+A pass reads the older scans through a fixed six-stage schedule. Each stage ends at the rising ``clk_core`` edge of the same number, counted from the edge that loads the sequencer's address register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register at the end of the stage
+     - place
+     - work in the stage
+   * - S0
+     - sequencer address register
+     - centre
+     - group's line, word pair, shifts and masks
+   * - S1
+     - bank address and control register
+     - channel beside each macro
+     - wire from the centre to the bank
+   * - S2
+     - SRAM input latch
+     - macro
+     - address setup at the macro
+   * - S3
+     - read-data register
+     - channel beside the macro
+     - SRAM access, about 6.45 ns at the slow corner
+   * - S4
+     - age register
+     - centre
+     - wire from the bank to the centre, slot-to-age select
+   * - S5
+     - lane input register
+     - lanes
+     - range shift, age 0 from the newest-line register
+
+The bank-address-to-lane-input latency is counted from the edge at which S0 takes a group to the edge at which S5 takes that group's data. It is five cycles for every bank, and the latency simulation measures it for each of the twelve banks. The adder trees and the reduction follow S5 in further stages, as many as timing needs.
+
+For each of the four segments of the line the sequencer issues ``G = ceil(H / LANES)`` groups, one a cycle, with no bubble between segments. A pass therefore takes ``4 * G`` cycles, which is 128 at four lanes and the full grid. Idle lanes of the last group are masked. A pass for a line starts once the line's four words are in the newest-line register, ``CTRL.run`` is 1 and ``H`` is not 0.
+
+Newest line
+~~~~~~~~~~~
+
+Age 0 does not come from the SRAMs, because the newest slot is the one being written. ``vfb_history`` keeps the newest line in a four-word register. The write path loads word ``w`` into it together with the SRAM write, and the register gives word ``w`` to all lanes at S5 for the groups of segment ``w``.
+
+Word ``w`` of the next line may replace the register's word ``w`` only after the last group of segment ``w`` of the current pass has passed S5. The engine signals this release to the write path for each word. Until the release the write path holds the word and the ingest queue buffers what follows. Releasing at S0 instead would let the next line overwrite a word that the last groups of the segment still need five cycles later. Zero-filled lines are written to the SRAMs only and do not load the register.
+
+Line completion
+~~~~~~~~~~~~~~~
+
+The ingest closes each window line at cell 127, at the next line start or at the next scan start, whichever comes first. It pads the open word with zeros, sends any missing words as zeros and counts the line in ``SHORT_LINES``. Each window line that started therefore yields four words and gets a pass.
+
+The ingest writes one word a ``vid_clk`` cycle. A short line can still owe up to four words when the next line starts, so the room check at a line start counts the owed words as used. A line is dropped whole when less than four entries of room remain after them (NEATH-VFB design review, row D7).
+
+Scan boundary and valid slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ingest queue entry carries the tags that the history needs to place the word and to find scan boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``data``
+     - 64
+     - 32 quantized cells
+   * - ``line``
+     - 8
+     - window line ``a``
+   * - ``word``
+     - 2
+     - word ``w`` of the line
+   * - ``starts``
+     - 2
+     - scan starts since the previous entry written, saturating at 2
+   * - ``clear``
+     - 1
+     - first entry of a scan that uses new settings or that follows an ingest reset
+
+Lines that did not arrive are written as zeros, two words a cycle, with no pass and no records. This covers lines skipped or dropped within a scan and the lines after the last one received when the next scan starts early. When an entry with ``starts`` at 1 arrives, the remaining lines of the old scan are filled, the old slot is marked valid and the slots rotate. When ``starts`` is 2, or ``clear`` is 1, all valid bits are cleared and the scan number returns to 0. A host stall of about one scan therefore cannot merge two scans into one slot, and a scan taken with old settings is not counted after a change.
+
+The first words of a new scan go into the slot that the last pass of the old scan still reads as age 5. The write path holds them until that pass has ended. A slot is valid once a whole scan has been written into it, and records are sent only while the slots of ages 1 to 5 are valid. After a clear the first scan is number 0, and records resume in scan number 5, the sixth.
+
+Detections
+~~~~~~~~~~
+
+Nothing after S0 stalls, because no stall can reach twelve banks across the core within one cycle. At the end of each segment the reduction hands its 32 results to the emit buffer, which writes the crossings into the detection queue (8 records) as room allows. The sequencer starts segment ``s`` only when the emit buffer has finished segment ``s - 2``. Segment ``s - 1`` can then wait in the emit buffer and segment ``s`` in the reduction's own registers, so the groups in flight always have a place.
+
+A record takes two beats on ``clk_det``, which is four ``clk_core`` cycles. The shortest line period at 40 MHz video is 128 samples, which is
+
+   128 x 25 ns = 3.2 us = 377.6 cycles of 8.474 ns
+
+so a line lasts at least 377 whole cycles and the port carries at most ``floor(377 / 4)`` = 94 records in it. A line with more crossings, or a host that holds ``det_ready`` low, makes the sequencer wait. When lines then arrive faster than passes end, the ingest queue fills and whole lines are dropped at the ingest, counted in ``LINES_DROPPED`` with an interrupt.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``clk_core``
+     - port ``clk``
+     - 8.474 ns
+     - main clock
+   * - ``clk_det``
+     - divide-by-2 register on ``clk_core``
+     - 16.948 ns
+     - synchronous to ``clk_core``
+   * - ``clk_det_out``
+     - generated on port ``det_clk``
+     - 16.948 ns
+     - forwarded copy of ``clk_det``
+   * - ``clk_vid``
+     - port ``vid_clk``
+     - 25 ns at least
+     - asynchronous
+   * - ``clk_spi``
+     - port ``spi_sck``
+     - 50 ns at least
+     - asynchronous
+   * - ``clk_scan``
+     - port ``clk``, mode ``shift`` only
+     - 40 ns
+     - every register
+
+Each clock has 250 ps of setup and 50 ps of hold uncertainty. The chip is timed in two modes. Mode ``func`` has all functional clocks with ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has ``clk_scan`` alone with ``test_mode`` at 1 and ``scan_en`` left free. Both the shift paths and the capture paths between the functional domains are then timed at both corners.
+
+The divider's output is buffered to the ``det_clk`` pad and clocks the detection output side, which gives the port its own clock at the boundary. The divider register is reset with the core, because the four-state reset simulation needs a known ``det_clk``, and ``det_clk`` is then low while ``rst_n`` is low. The interface does not say so yet (NEATH-VFB design review, row D5). ``clk_core``, ``clk_vid`` and ``clk_det`` each have a ``vfb_reset_sync``. The falling-edge registers of the chip are the detection output registers (``det_data``, ``det_valid``, ``det_last``) and the ``spi_miso`` register.
+
+Detection port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The output registers launch on the falling edge of ``clk_det``, half a period (8.474 ns) from the rising edges on which the host samples. ``det_clk`` and the detection outputs use the same pad cell into the same 10 pF, so the pad delays cancel. What remains is the difference ``D`` between the data path (the ``clk_det`` tree, the register's clock to output and the wire to its pad) and the ``det_clk`` path from the divider to its pad. With the host's 4 ns setup, 2 ns hold and 0.5 ns board skew,
+
+   setup slack = 8.474 - 4.0 - 0.5 - 0.25 - D = 3.72 ns - D
+
+   hold slack = 8.474 - 2.0 - 0.5 - 0.05 + D = 5.92 ns + D
+
+so ``D`` must lie between -5.9 ns and 3.7 ns. A launch on the sampling edge itself fails the host's hold by about 2.7 ns, because data and clock leave their pads together.
+
+``det_ready`` is launched by the host from its received ``det_clk`` and is captured on the rising edge of ``clk_det``, one period after the edge that the host launched it from. At the slow corner ``det_clk`` leaves its pad about 5 ns after the divider's edge (about 4.3 ns of that in the 16 mA pad at 10 pF). The host may change ``det_ready`` up to 5 ns later and the input pad adds up to 0.8 ns, so ``det_ready`` settles about 11 ns after the internal edge. The falling edge at 8.474 ns is too early for it, and the next rising edge leaves about 6 ns. At the fast corner the earliest change is about 2.9 ns after the edge, which holds against the same rising edge by about 2 ns. The registered ready then steers the falling-edge output registers half a period later.
+
+SPI
+~~~
+
+The SPI target works in mode 0 on ``clk_spi``. The frame's bit count and shift register are reset asynchronously while ``spi_cs_n`` is high or ``rst_n`` is low, and need no SCK edge to leave reset. The write and read toggles and the acknowledge synchronizer of the crossings are reset by ``rst_n`` alone, because a toggle cleared at the end of a frame would look like a new request.
+
+``spi_miso`` is launched on the falling edge of SCK and must be valid at the pin within 20 ns, which is 5 ns before the next rising edge at 20 MHz. The path is the SCK input pad, the SPI clock tree, the register's clock to output and the three-state pad into 10 pF (about 4.4 ns at the slow corner), about 6.5 ns in all.
+
+A read crosses to the core and back within the turnaround byte. The address is complete at the eighth rising SCK edge of the frame. The request reaches the core within three ``clk_core`` cycles (25.4 ns) and the core loads the held value and toggles the acknowledge one cycle later, within 34 ns, before the ninth rising edge, which comes 50 ns after the eighth. The acknowledge passes two SCK flops and is seen by the eleventh rising edge at the latest, and the shift register loads at the twelfth. The first data bit is launched on the falling edge after the sixteenth rising edge, so the read has four SCK periods (200 ns) to spare. Without the turnaround byte the first data bit would leave 25 ns after the address, less than the 34 ns that the core alone needs.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - method
+   * - video words
+     - ``clk_vid``
+     - ``clk_core``
+     - ingest queue, Gray pointers through ``vfb_sync``
+   * - short and dropped line events
+     - ``clk_vid``
+     - ``clk_core``
+     - one toggle per event, counted in the core
+   * - window and thresholds
+     - ``clk_core``
+     - ``clk_vid``
+     - held copy with request and acknowledge toggles, applied at the next scan start
+   * - SPI writes
+     - ``clk_spi``
+     - ``clk_core``
+     - held data with a toggle
+   * - SPI reads
+     - ``clk_spi``, ``clk_core``
+     - ``clk_core``, ``clk_spi``
+     - held address with a request toggle, held data with an acknowledge toggle
+   * - ``rst_n`` and the ingest reset
+     - pin, ``clk_core``
+     - each domain
+     - ``vfb_reset_sync``, asserted at once, released after two edges
+   * - detection queue
+     - ``clk_core``
+     - ``clk_det``
+     - none needed, because ``clk_det`` is derived from ``clk_core``
+
+Every crossing path is bounded in ``func`` mode by a maximum delay of 8.474 ns without clock latency, and its hold check is removed. A Gray pointer then changes by at most one code per sampling edge, and held data settles before the toggle that qualifies it is seen.
+
+The settings go to ``clk_vid`` through a held copy that is loaded only when the previous transfer has been acknowledged. A setting written while a transfer is in flight is sent after the acknowledge. A plain toggle would lose two writes made while ``vid_clk`` is slow or stopped, because the second toggle cancels the first. A change takes effect in the ingest at the first scan start after the copy arrives, and that scan's first entry carries ``clear``. A second write can therefore reach the ingest one transfer later than the interface's figure (NEATH-VFB design review, row D3).
+
+Resets
+------
+
+What each reset does at the ports is given in NEATH-VFB interface, section Resets. The table gives what each reset holds inside and which queue pointers it touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - held in reset
+     - queue pointers
+     - release
+   * - ``rst_n`` low
+     - every register but the grid table, through the three reset synchronizers, with the divider, the SPI frame and the SPI toggles
+     - both pointers of both queues and their synchronized copies
+     - ``clk_core`` after two edges, ``clk_vid`` after two ``vid_clk`` edges, ``clk_det`` after the divider runs and two ``clk_det`` edges
+   * - engine reset (``CTRL[1]``)
+     - sequencer, history control (age map, valid bits, scan number, zero fill, newest-line register), lanes, reduction, emit buffer
+     - none. The history keeps reading the ingest queue and discards the entries
+     - after release, entries are discarded until one with ``starts`` above 0
+   * - ingest reset (``CTRL[2]``)
+     - the ingest and the ``clk_vid`` side of the settings crossing
+     - the write pointer (``clk_vid``) with its synchronized copy in ``clk_core``, the read pointer (``clk_core``) with its synchronized copy in ``clk_vid``, and the event toggles at both ends
+     - the ``clk_core`` side at once, the ``clk_vid`` side two ``vid_clk`` edges later, with both pointers at 0
+   * - detection reset (``CTRL[3]``)
+     - the detection output and its beat state
+     - write pointer in ``clk_core`` and read pointer in ``clk_det``
+     - at a falling edge of ``clk_det``. The emit buffer holds its records and the sequencer waits while the reset lasts
+   * - ``spi_cs_n`` high
+     - SPI bit count and shift register
+     - none
+     - asynchronous. The first rising SCK edge after ``spi_cs_n`` falls is the first bit
+
+The engine and detection resets are synchronous to ``clk_core`` and its divided clock. The detection reset acts on the output registers at a falling edge of ``clk_det``, like any other change of the outputs, so ``det_valid`` cannot fall inside the host's sampling window (NEATH-VFB design review, row D4). The ingest reset asserts the ``clk_vid`` reset synchronizer asynchronously and takes effect even while ``vid_clk`` is stopped. The vid side of the settings crossing restarts with a cleared acknowledge, which makes the core send the current settings again, and the first scan after the reset clears the valid bits in any case.
+
+Floorplan
+---------
+
+Pads
+~~~~
+
+The package is the 80-lead QFP with a 14 x 20 mm body, 24 leads on each long side (east and west) and 16 on each short side. Inputs use ``sg13g2_IOPadIn``. Outputs use ``sg13g2_IOPadOut16mA``, whose tables reach 15 pF, with the same cell for ``det_clk`` and the detection outputs. ``spi_miso`` uses ``sg13g2_IOPadTriOut16mA``. The 10 pF board load lies above the output pads' Liberty capacitance limits while inside their tables. Those pad pins are therefore listed as macro pins for sign-off. The pad order and the bond list are in NEATH-VFB integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pads
+     - core supply
+     - I/O supply
+     - pads
+     - leads
+   * - west
+     - 12 video
+     - 3 ``vdd``, 3 ``vss``
+     - 1 ``iovdd``, 1 ``iovss``
+     - 20
+     - 24
+   * - east
+     - 20 detection
+     - none
+     - 2 ``iovdd``, 2 ``iovss``
+     - 24
+     - 24
+   * - north
+     - 5 SPI and interrupt, clock, reset
+     - 2 ``vdd``, 2 ``vss``
+     - 1 ``iovdd``, 1 ``iovss``
+     - 13
+     - 16
+   * - south
+     - 10 test
+     - 1 ``vdd``, 1 ``vss``
+     - none
+     - 12
+     - 16
+
+All four supply pads of the east edge serve the 19 switching outputs of the detection port, since that edge has no core supply. The 69 pads fit the 80 leads with 11 unused.
+
+Core outline
+~~~~~~~~~~~~
+
+Utilization is the standard-cell area of the synthesized netlist with scan flops, plus the twelve SRAMs, over the core area less the keep-out:
+
+   U = (A_cells + 12 x 784.48 um x 191.34 um) / (W x H - 400 um x 400 um)
+
+   U = (A_cells + 1.801 mm2) / (W x H - 0.16 mm2)
+
+At the starting utilization of 52% the core area is
+
+   W x H = (A_cells + 1.801 mm2) / 0.52 + 0.16 mm2
+
+About 5,000 registers at 69 um2 (``sg13g2_sdfrbp_1``) and the range shifters take 0.44 mm2, and the first estimate of all cells is 0.75 mm2. That gives 5.07 mm2, first taken as W x H = 2350 x 2160 um (aspect 1.09, utilization 51.9%). The height is set by the SRAM columns (440 um below them, 1589 um of column, 131 um above), and it is kept at 2160 um while the aspect stays within 1.25. The width is then the area over 2160 um. A_cells, and with it W, the east columns' positions and the centre strip, are to be set from trial synthesis, and the outline is frozen at RTL freeze.
+
+The registers that the units above name come to about 9,500 at four lanes (bank registers 1,668, grid table 2,048, lane inputs 1,536, ingest queue 1,232, age registers 640, others about 2,400), so the cells may reach about 1.0 mm2. The same formula then gives W = 2570 um (aspect 1.19). Above about 1.15 mm2 of cells the aspect would pass 1.25 at this height, and H grows instead.
+
+On each side the die adds a 60 um gap for the core supply ring, the 180 um pad ring, 70 um for the bond pads and 70 um for the seal ring, 380 um in all. The first outline, snapped to 4,896 sites and 572 rows (2350.08 x 2162.16 um), gives a die of about 3110 x 2926 um (to be set from trial synthesis). The 24 pads of the east edge then take 1,920 um of the 2,290 um between the corner cells.
+
+Keep-out
+~~~~~~~~
+
+The south-west corner of the core, from (0, 0) to (400, 400) um, is kept out for the process monitor. It takes no cell, macro, signal wire or grid strap. The core ring passes outside it.
+
+SRAM columns
+~~~~~~~~~~~~
+
+The twelve macros stand on end in six columns of two, three at each side of the core, with their pins facing the centre. A macro on end is 191.34 um wide and 784.48 um tall, and a column of two with a 20 um gap is 1588.96 um tall. Each column's bottom is at y = 440 um, which leaves a 40 um street above the keep-out, and its top is at 2028.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macro x from the core's west edge (um)
+     - banks (top, bottom)
+     - orientation
+     - pins face
+   * - west outer
+     - 0
+     - ``e0``, ``o0``
+     - R90
+     - east
+   * - west middle
+     - 261
+     - ``e1``, ``o1``
+     - R90
+     - east
+   * - west inner
+     - 522
+     - ``e2``, ``o2``
+     - R90
+     - east
+   * - east inner
+     - W - 713
+     - ``e3``, ``o3``
+     - R270
+     - west
+   * - east middle
+     - W - 452
+     - ``e4``, ``o4``
+     - R270
+     - west
+   * - east outer
+     - W - 191.34
+     - ``e5``, ``o5``
+     - R270
+     - west
+
+Positions are snapped to the placement grid. Each macro's pins lie along its long edge on Metal2. The address, control and clock pins sit within 16 um of the middle of that edge (376 to 408 um from its end), and the data pins spread over the whole 784 um.
+
+Channels and centre strip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 60 um channel on the pin side of each column holds that column's bank registers. The address and control register sits at the middle of each macro edge, beside the address and clock pins, and the read and write data registers are spread along the edge beside their pins. Columns of one side are 261 um apart, which leaves about 10 um between a channel and the next column.
+
+The crossbar, sequencer, lanes and reduction fill the centre strip between the inner channels, from x = 773 um to W - 773 um, which is about 800 um wide at W = 2350 um. The lanes are stacked north to south in the order of their reduction. SPI and registers sit at the north of the strip by their pads, the detection queue and output at its east side, and the clock enters at the north middle. The ingest is placed east of the keep-out and below the west columns. The video pads lie on the west edge above the keep-out, and their wires reach the ingest through the street between the keep-out and the columns.
+
+Signals route on Metal1 to Metal5. Over a macro Metal1 to Metal4 are blocked, so the outer and middle columns' buses, the addresses to them and the write data cross the columns nearer the centre on Metal5. Over the west inner column that is about 430 wires (64 read bits and 11 address and control bits for each of four banks, and 128 bits of write data) in the 3,780 Metal5 tracks of its 1,589 um height, with the grid's Metal5 straps taking about 12% more. The detection outputs cross the east columns to their pads on Metal5 as well.
+
+The farthest read path runs from the top of the west outer column's channel (x = 221 um, y = 2029 um) to the age registers at the core's centre (1175, 1080 um), about 1.9 mm. The read buses stay full-swing, repeated and registered at both ends. Low-swing signaling saves energy on such wires at a cost in latency (Behnam and Bojnordi, STFL: Energy-Efficient Data Movement with Slow Transition Fast Level Signaling, section 2), and here the schedule already gives the wire its own cycle.
+
+Power grid
+----------
+
+The core ring runs on TopMetal1 and TopMetal2 around the core, 20 um wide for each net, and joins the ``vdd`` and ``vss`` pads. Over the core, TopMetal1 straps 6 um wide run north to south and TopMetal2 straps 10 um wide run east to west, with one strap of each net every 100 um. The ring's two nets are 5 um apart. Each channel between columns carries one TopMetal1 strap of each net. Metal1 rails under the cells join the TopMetal1 straps through via stacks.
+
+The SRAM supply pins are Metal4 bars across the macro, which lie east to west in a column. ``VSS!`` and ``VDDARRAY!`` have a bar every 11.24 um, and ``VDD!`` has four bars near the macro's middle (376 to 408 um from its end) and short stubs along the pin edge. Metal5 straps are laid along every fourth bar, about 45 um apart, and joined to the TopMetal1 straps above, which leaves about 88% of Metal5 over the macro for the buses. Each of the three pins must reach a strap of its own, and ``VDD!`` and ``VDDARRAY!`` both go to ``vdd``.
+
+The IR limit is 3% per rail of the typical supply, 1.2 V, which is 36 mV. The chip is one level and takes the whole budget. It is split as follows:
+
+- pads to the core ring and around the ring, 12 mV
+- TopMetal mesh, 12 mV
+- via stacks, Metal1 rails and macro bars, 6 mV
+- margin, 6 mV
+
+The power is estimated until the workload measures it. Ten SRAM reads a cycle at 69 pJ each (typical Liberty) take 81 mW while a pass runs, and the logic, clock and buses are estimated at 55 mW, about 135 mW or 113 mA per rail with passes back to back. The average current density is then 22 mA/mm2, and an SRAM column while reading draws about 45 mA/mm2. A strap fed at both ends with a uniform load drops
+
+   dV = j x p x R x L^2 / (8 x w)
+
+with ``j`` the current density, ``p`` the strap pitch, ``R`` the sheet resistance, ``L`` the length and ``w`` the width. For the TopMetal1 straps (0.021 ohm/sq, L = 2160 um, w = 6 um) that is 4.5 mV at 22 mA/mm2 and 9.2 mV at 45 mA/mm2, within the mesh's 12 mV. The TopMetal2 straps (0.0145 ohm/sq, L = 2350 um) give 2.2 mV at the average density. The east side has no core supply pad, and the ring's drop to its middle is estimated at about 10 mV, which the IR run must confirm.
+
+The grid also meets the DC current limits of the technology LEF. A TopMetal1 strap carries at most about 2.4 mA (5 mA over the SRAMs) against 90 mA for 6 um at 15 mA/um. A ring branch carries at most about 60 mA against 320 mA for 20 um of TopMetal2. A Metal1 rail segment between straps carries about 5 uA against 0.44 mA. A reading macro draws about 6.8 mA from each net, which the Via4 arrays on its strapped bars carry at 0.4 mA a cut with at least 20 cuts per net per macro. The IR check feeds each net at its pads.
+
+Test
+----
+
+The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement, and the longest chain must be at most 10% longer than the shortest. At about 9,500 registers a chain is about 2,400 long (to be set from trial synthesis), which takes 96 us to load at 25 MHz.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``vfb_clock_gate``, with ``SCE`` on ``scan_en`` to hold the gates open while shifting. They serve registers that load only now and then, such as the grid table and the entries of the two queues.
+
+In test mode ``vfb_clock_mux`` gives ``clk`` to the roots of ``clk_vid``, ``clk_spi`` and ``clk_det``, and ``vfb_reset_sync`` passes ``rst_n`` directly. The SPI frame reset takes ``rst_n`` alone in test mode. The inversion for the falling-edge registers comes after the clock mux, and those registers stay falling-edge registers in test mode.
+
+Falling-edge registers are placed at the scan-in end of a chain, ahead of every rising-edge register. In the other order a rising-edge register and the falling-edge register after it take the same bit on one shift pulse, and the bit captured in the falling-edge register is lost. At the scan-in end the falling-edge registers sample ``scan_in`` and ``scan_en`` at the falling edge of ``clk``, so those inputs must be stable across it. NEATH-VFB design review, row D2, holds the change to the scan input timing that this needs.
+
+The scan shift simulation loads every chain, checks its exact length, and unloads a distinct preset value from every register.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - state
+   * - cells
+     - about 31,000, with ``LANES`` (3 to 6) set from trial synthesis to come nearest
+     - to be set from trial synthesis
+   * - starting utilization
+     - 52%, with the outline from the formula above
+     - first outline 2350 x 2160 um
+   * - SRAM read, S2 to S3
+     - 8.474 - 6.45 access - 0.30 OCV - 0.25 uncertainty - 0.30 setup = 1.17 ns for the ``A_DOUT`` wire and any lateness of the macro's clock against the read register's
+     - access from the kit's slow Liberty
+   * - farthest bank to age register, S3 to S4
+     - 8.474 - 0.5 clock to output - 1.0 select - 0.25 uncertainty - 0.3 setup - 0.2 OCV = 6.2 ns for about 1.9 mm of repeated wire
+     - slack not yet measured
+   * - bank address to lane input
+     - 5 cycles for every bank
+     - by the latency simulation
+   * - pass throughput
+     - ``4 * ceil(128 / LANES)`` cycles, which is 172, 128, 104 and 88 for 3 to 6 lanes, against a line of at least 377 cycles
+     - the workload's line_cycles figure
+   * - detection port
+     - 94 records in a 377-cycle line
+     - derived above
+   * - detection outputs
+     - ``D`` between -5.9 ns and 3.7 ns
+     - sign-off timing
+   * - ``det_ready``
+     - about 6 ns setup at the slow corner and 2 ns hold at the fast one, on the rising edge of ``clk_det``
+     - sign-off timing
+   * - ``spi_miso``
+     - about 6.5 ns of the 20 ns
+     - sign-off timing
+   * - SPI read round trip
+     - four SCK periods to spare at 20 MHz
+     - derived above
+   * - ingest queue
+     - 16 entries against 8 needed during the longest zero fill
+     - derived below
+   * - static IR drop
+     - 36 mV per rail at 1.2 V, one level, no share to another
+     - estimate until the workload's power
+   * - scan chains
+     - four, longest at most 10% longer than the shortest
+     - after stitching
+
+The ingest queue holds 16 entries, four lines. The longest zero fill is 255 lines, when a scan starts again right after window line 0. At two words a cycle it takes 255 x 4 / 2 = 510 cycles, or 4.32 us. The 40 MHz video brings at most 173 samples in that time, which start at most two window lines because a line is at least 128 samples. That is eight entries, half the queue. The wait for the old scan's last pass (128 cycles, about 43 samples) runs during the fill.
