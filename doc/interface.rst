@@ -164,6 +164,12 @@ All figures are at the pins.
    * - ``scan_out``
      - ``clk`` rising, test mode
      - valid 10 ns before the next edge
+   * - other pins, test mode
+     - ``clk`` rising
+     - driven and strobed like ``scan_in`` and ``scan_out``; ``rst_n`` changes only while ``clk`` is stopped
+   * - ``irq``
+     - ``clk`` rising
+     - a level that the host samples asynchronously; it is timed to reach the pin within one ``clk`` period so that its delay is bounded
 
 Video ingest
 ------------

@@ -19,7 +19,13 @@ module vfb_reset_sync (
         end
     end
 
-    // the tester drives every reset straight from the pin
-    assign sync_rst_n = test_mode ? test_rst_n : stage2;
+    // the tester drives every reset straight from the pin; a kit mux keeps synthesis from
+    // folding rst_n into the output, which would reach every register without the synchronizer
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (test_rst_n),
+        .S  (test_mode),
+        .X  (sync_rst_n)
+    );
 
 endmodule
