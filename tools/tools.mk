@@ -1,0 +1,3 @@
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+PLACE_HOOK = tools/hooks/place_reports.tcl
