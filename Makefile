@@ -1,0 +1,125 @@
+include tools/tools.mk
+
+TOP := neath_vfb
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+THREADS ?= 8
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+BUILD := build
+SYNTH := $(BUILD)/synth
+PNR := $(BUILD)/pnr
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+MODE_SDC := constraints/func.sdc constraints/shift.sdc
+UNITS := vfb_video_ingest vfb_async_fifo vfb_history vfb_bank vfb_engine vfb_sequencer vfb_grid_table \
+         vfb_crossbar vfb_lane vfb_reduce vfb_det_out vfb_spi_target vfb_regs
+LANE_COUNTS := 3 4 5 6
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/procs.tcl $(SRAM_LIBERTY)
+CORE_RTL := $(filter-out %/$(TOP).sv,$(RTL))
+
+SRAM_LIBERTY_DIR := $(BUILD)/lib
+SRAM_LIBERTY := $(SRAM_LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
+
+.PHONY: synth lanes floorplan place def picture check-floorplan clean FORCE
+
+# a stage reruns only when the hash of its inputs and settings changes, whatever their dates
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# the SRAM views give the read data a load limit of 6.4e-14 pF, which no wire meets; a run-time copy
+# states it in the library's unit (0.064 pF, the end of the output tables)
+$(SRAM_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+# synthesis
+synth: $(SYNTH)/$(TOP).v $(SYNTH)/units.txt
+
+$(SYNTH)/inputs.sha256: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(SRAM_LIBERTY) FORCE
+	$(call stamp,$(UNITS))
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha256
+	$(call run,SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_UNITS="$(UNITS)" \
+	    SYNTH_PARAMETERS= SYNTH_OUT=$(SYNTH) $(SYNTHESIZE),$(SYNTH)/synth.log)
+
+$(SYNTH)/units.txt: $(SYNTH)/$(TOP).v flow/report_units.tcl $(FLOW_COMMON)
+	$(call run,NETLIST=$< TOP=$(TOP) RESULT=$@ $(LAYOUT) flow/report_units.tcl,$(SYNTH)/units.log)
+
+# trial synthesis of the core alone for each lane count, without the pads and their board load
+lanes: $(foreach lanes,$(LANE_COUNTS),$(SYNTH)/lanes_$(lanes)/units.txt)
+
+$(SYNTH)/lanes_%/inputs.sha256: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(SRAM_LIBERTY) FORCE
+	$(call stamp,$(UNITS) $*)
+
+$(SYNTH)/lanes_%/vfb_core.v: $(SYNTH)/lanes_%/inputs.sha256
+	sed -e 's/u_core\.//g' -e '/^set_load/d' $(FUNC_SDC) > $(@D)/core.sdc
+	$(call run,SYNTH_TOP=vfb_core SYNTH_SOURCES="$(CORE_RTL)" SYNTH_SDC=$(@D)/core.sdc \
+	    SYNTH_UNITS="$(UNITS)" SYNTH_PARAMETERS=LANES=$* SYNTH_OUT=$(@D) $(SYNTHESIZE),$(@D)/synth.log)
+
+$(SYNTH)/lanes_%/units.txt: $(SYNTH)/lanes_%/vfb_core.v flow/report_units.tcl $(FLOW_COMMON)
+	$(call run,NETLIST=$< TOP=vfb_core RESULT=$@ $(LAYOUT) flow/report_units.tcl,$(@D)/units.log)
+
+# floorplan, pad ring, macros, scan flops and power grid
+floorplan: $(PNR)/2_grid.odb
+
+$(PNR)/1_floorplan.sha256: $(SYNTH)/$(TOP).v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(PLATFORM_DIR))
+
+$(PNR)/1_floorplan.odb: $(PNR)/1_floorplan.sha256
+	$(call run,NETLIST=$(SYNTH)/$(TOP).v RESULT=$@ $(LAYOUT) flow/floorplan.tcl,$(PNR)/1_floorplan.log)
+
+$(PNR)/2_grid.sha256: $(PNR)/1_floorplan.odb flow/power_grid.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+
+$(PNR)/2_grid.odb: $(PNR)/2_grid.sha256
+	$(call run,DATABASE=$(PNR)/1_floorplan.odb RESULT=$@ $(LAYOUT) flow/power_grid.tcl,$(PNR)/2_grid.log)
+
+# global placement, scan chains, detailed placement and the constraint checks of every mode
+place: $(PNR)/3_place.odb $(PNR)/constraints.ok
+
+$(PNR)/3_place.sha256: $(PNR)/2_grid.odb $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PLACE_HOOK) FORCE
+	$(call stamp,$(THREADS))
+
+$(PNR)/3_place.odb: $(PNR)/3_place.sha256
+	$(call run,DATABASE=$(PNR)/2_grid.odb SDC=$(FUNC_SDC) REPORTS=$(PNR)/reports SCAN_CHAINS=$(PNR)/scan_chains.txt \
+	    PLACE_HOOK=$(PLACE_HOOK) RESULT=$@ $(LAYOUT) flow/place.tcl,$(PNR)/3_place.log)
+
+$(PNR)/constraints.sha256: $(PNR)/3_place.odb $(MODE_SDC) flow/check_constraints.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,)
+
+$(PNR)/constraints.ok: $(PNR)/constraints.sha256
+	@for sdc in $(MODE_SDC); do \
+	    log=$(PNR)/constraints_$$(basename $$sdc .sdc).log; \
+	    DATABASE=$(PNR)/3_place.odb SDC=$$sdc $(LAYOUT) flow/check_constraints.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	done
+	touch $@
+
+# views of the placed design
+def: $(PNR)/3_place.def
+
+$(PNR)/%.def: $(PNR)/%.odb flow/write_def.tcl
+	$(call run,DATABASE=$< RESULT=$@ $(LAYOUT) flow/write_def.tcl,$(PNR)/$*_def.log)
+
+picture: $(PNR)/3_place.png
+
+$(PNR)/%.png: $(PNR)/%.def flow/picture.tcl
+	$(call run,DEF=$< RESULT=$@ RESOLUTION=3 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl,$(PNR)/$*_picture.log)
+
+check-floorplan: $(PNR)/3_place.def $(FLOW_COMMON)
+	DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(SYNTH) $(PNR) $(SRAM_LIBERTY_DIR)
+
+FORCE:

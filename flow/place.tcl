@@ -1,0 +1,113 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+source $flow_dir/procs.tcl
+
+set_thread_count $::env(THREADS)
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# macros are fixed, inside the core, on the row grid and clear of each other and of the keep-out
+set core [$block getCoreArea]
+set site_step [microns $site_width]
+set row_step [microns $row_height]
+set keepout [list [$core xMin] [$core yMin] \
+    [expr {[$core xMin] + [microns $keepout_size]}] [expr {[$core yMin] + [microns $keepout_size]}]]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+        error "macro $name is not fixed"
+    }
+    if {[$inst getOrient] ni {R90 R270}} {
+        error "macro $name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro $name leaves the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_step || ([$box yMin] - [$core yMin]) % $row_step} {
+        error "macro $name is off the row grid"
+    }
+    lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lappend macro_boxes [list keep-out {*}$keepout]
+foreach first $macro_boxes {
+    foreach second $macro_boxes {
+        if {[lindex $first 0] eq [lindex $second 0]} continue
+        lassign $first name_a ax1 ay1 ax2 ay2
+        lassign $second name_b bx1 by1 bx2 by2
+        if {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2} {
+            error "$name_a overlaps $name_b"
+        }
+    }
+}
+
+# buffers that the placer adds join no region: one whose nets stay within one region joins it
+proc adopt_buffers {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set regions {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} continue
+                set region [$neighbour getRegion]
+                lappend regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
+            }
+        }
+        set regions [lsort -unique $regions]
+        if {[llength $regions] == 1 && $regions ne "none"} {
+            [[ord::get_db_block] findRegion $regions] addInst $inst
+        }
+    }
+}
+
+# global placement, then the chains by location
+global_placement -timing_driven -density $place_density
+adopt_buffers
+source $flow_dir/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+adopt_buffers
+detailed_placement
+check_placement -verbose
+
+# every supply pin reaches the grid
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
+report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $reports/place_groups.rpt
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+if {[info exists ::env(PLACE_HOOK)]} {
+    source $::env(PLACE_HOOK)
+}
+
+write_db $::env(RESULT)

@@ -1,0 +1,177 @@
+set block [ord::get_db_block]
+set scan_enable_net [[[pad_instance scan_en] findITerm p2c] getNet]
+
+# the clock source of a register (the first clock mux or the clock pad) and whether it sees the falling edge
+proc clock_root {inst} {
+    set inverted 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+            set input A
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set input A
+        } elseif {[string match sg13g2_*lgcp_* $master]} {
+            set input CLK
+        } else {
+            return [list [$driver getName] $inverted]
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    return [list none $inverted]
+}
+
+proc by_edge {records} {
+    set falling {}
+    set rising {}
+    foreach record $records {
+        if {[lindex $record 4]} {
+            lappend falling [lindex $record 0]
+        } else {
+            lappend rising [lindex $record 0]
+        }
+    }
+    return [list $falling $rising]
+}
+
+# lanes of the set's width walked up and down, an even number so that the walk ends at the south edge
+proc walk {records} {
+    set records [lsort -integer -index 1 $records]
+    set west [lindex $records 0 1]
+    set east [lindex $records end 1]
+    set lane [microns $::scan_lane_width]
+    set lanes [expr {max(2, 2 * int(ceil(($east - $west + 1) / double(2 * $lane))))}]
+    set lane_width [expr {($east - $west + 1) / double($lanes)}]
+    set walked {}
+    for {set index 0} {$index < $lanes} {incr index} {
+        set members {}
+        foreach record $records {
+            if {min(int(([lindex $record 1] - $west) / $lane_width), $lanes - 1) == $index} {
+                lappend members $record
+            }
+        }
+        set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+        lappend walked {*}[lsort -integer $direction -index 2 $members]
+    }
+    return $walked
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# registers by clock, the main clock being the one with the most
+set flops {}
+set roots {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    lassign [clock_root $inst] root inverted
+    lappend flops [list $inst {*}[center $inst] $root $inverted]
+    dict incr roots $root
+}
+set main_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+set total [llength $flops]
+set chain_length [expr {int(ceil(double($total) / $scan_chain_count))}]
+
+# each other clock's registers form one run at the head of the chain whose stripe holds their centre, so that
+# the shift paths between clocks join only the main clock to another
+set stripe_edges {}
+set by_x [lsort -integer -index 1 $flops]
+for {set chain 1} {$chain < $scan_chain_count} {incr chain} {
+    lappend stripe_edges [lindex $by_x [expr {$chain * $total / $scan_chain_count}] 1]
+}
+set heads [lrepeat $scan_chain_count {}]
+foreach root [lsort [dict keys $roots]] {
+    if {$root eq $main_root} continue
+    set members [lsearch -all -inline -index 3 -exact $flops $root]
+    set sum 0
+    foreach flop $members {
+        incr sum [lindex $flop 1]
+    }
+    set wanted 0
+    foreach edge $stripe_edges {
+        if {$sum / [llength $members] >= $edge} {
+            incr wanted
+        }
+    }
+    set free {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        if {[lindex $heads $chain] eq {}} {
+            lappend free [list [expr {abs($chain - $wanted)}] $chain]
+        }
+    }
+    set chain [expr {[llength $free] ? [lindex [lsort -integer -index 0 $free] 0 1] : $wanted}]
+    lset heads $chain [concat [lindex $heads $chain] {*}[by_edge [walk $members]]]
+}
+
+# the main clock's registers fill the chains to equal length, in stripes from west to east, so that each
+# chain starts and ends at the south edge by the scan pads
+set main_flops [lsort -integer -index 1 [lsearch -all -inline -index 3 -exact $flops $main_root]]
+set chains {}
+set first 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set count [expr {$chain == $scan_chain_count - 1 ? [llength $main_flops] - $first : $chain_length - [llength [lindex $heads $chain]]}]
+    set stripe [lrange $main_flops $first [expr {$first + $count - 1}]]
+    incr first $count
+
+    # falling-edge registers lead the chain, and a synchronizer's first stage never ends it
+    lassign [by_edge [walk $stripe]] falling rising
+    set ordered [concat $falling [lindex $heads $chain] $rising]
+    for {set index [expr {[llength $ordered] - 1}]} {$index > 0} {incr index -1} {
+        if {![string match $synchronizer_first_stage [[lindex $ordered $index] getName]]} break
+    }
+    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    lappend chains $ordered
+}
+
+# rewire
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set order_file [open $::env(SCAN_CHAINS) w]
+set chain 0
+foreach ordered $chains {
+    set previous [output_net [pad_instance "scan_in\[$chain\]"] p2c]
+    set position 0
+    foreach inst $ordered {
+        foreach pin {SCD SCE} {
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+        }
+        [$inst findITerm SCD] connect $previous
+        [$inst findITerm SCE] connect $scan_enable_net
+        set previous [output_net $inst Q]
+        lassign [clock_root $inst] root inverted
+        puts $order_file "$chain $position [expr {$inverted ? "fall" : "rise"}] $root [$inst getName]"
+        incr position
+    }
+    set scan_out [[pad_instance "scan_out\[$chain\]"] findITerm c2p]
+    set tie [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+        odb::dbNet_destroy $tie
+    }
+    puts "scan chain $chain: [llength $ordered] registers"
+    incr chain
+}
+close $order_file

@@ -1,0 +1,106 @@
+# libraries
+set platform $::env(PLATFORM_DIR)
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set design_top neath_vfb
+# pads are only instantiated; latches and the plain clock gate have no scan twin
+set dont_use_cells {
+    sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+}
+
+# floorplan
+# the core is a whole number of sites (0.48 um) and rows (3.78 um), fixed at RTL freeze
+set site_width 0.48
+set row_height 3.78
+set core_sites 5040
+set core_rows 640
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+
+set bond_pad_size 70.0
+set seal_ring_room 70.0
+set pad_depth 180.0
+set pad_width 80.0
+set pad_to_core 60.0
+# bond pad, seal ring room, pad and the core ring's gap on each side, rounded to the cell grid
+set die_margin_x [expr {ceil(($bond_pad_size + $seal_ring_room + $pad_depth + $pad_to_core) / $site_width) * $site_width}]
+set die_margin_y [expr {ceil(($bond_pad_size + $seal_ring_room + $pad_depth + $pad_to_core) / $row_height) * $row_height}]
+
+set keepout_size 400.0
+set utilization_target 0.52
+set sram_area_mm2 1.801
+
+# pad ring, west and east from south to north, north and south from west to east
+set pads_west_low {vdd_w0 vss_w0 vdd_w1 vss_w1}
+set pads_west_high {
+    vid_sos vid_sol vid_valid vid_data[0] vid_data[1] vid_data[2] iovdd_w0 vid_clk iovss_w0
+    vid_data[3] vid_data[4] vid_data[5] vid_data[6] vid_data[7] vdd_w2 vss_w2
+}
+set pads_east {
+    det_data[0] det_data[1] det_data[2] det_data[3] det_data[4] iovdd_e0
+    det_data[5] det_data[6] det_data[7] det_data[8] det_data[9] iovss_e0
+    det_valid det_last det_clk det_ready det_data[10] iovdd_e1
+    det_data[11] det_data[12] det_data[13] det_data[14] det_data[15] iovss_e1
+}
+set pads_north {
+    vdd_n0 vss_n0 spi_sck spi_cs_n spi_mosi iovdd_n0 clk iovss_n0 spi_miso irq rst_n vdd_n1 vss_n1
+}
+set pads_south_low {vdd_s0 vss_s0}
+set pads_south_high {
+    test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+}
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# macros
+# columns from west to east, x of the macro's west edge from the core's west edge (negative: from the east edge)
+set macro_columns {
+    {0.0 R90} {261.0 R90} {522.0 R90}
+    {-713.0 R270} {-452.0 R270} {-191.34 R270}
+}
+set bank_pattern {g_bank\[([0-9]+)\]}
+set column_bottom 440.0
+set macro_gap 20.0
+set channel_width 60.0
+set address_patterns {address* enable* write$* read_pending* u_read_data_gate* u_write_data_gate*}
+set address_region_height 60.0
+# the ingest sits east of the keep-out and below the west columns, where the video wires arrive through
+# the street; SPI and registers sit north of the centre by their pads
+set unit_regions {
+    ingest {u_core.u_video_ingest} {400.0 0.0 773.34 436.0}
+    control {u_core.u_spi_target u_core.u_regs} {
+        [expr {$core_width / 2 - 300}] [expr {$core_height - 300}] [expr {$core_width / 2 + 300}] $core_height
+    }
+}
+
+# power grid
+# starting sizes; the target is 3% static drop on each rail
+set ring_width 20.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set strap_top1_width 6.0
+set strap_top1_pitch 100.0
+set strap_top2_width 10.0
+set strap_top2_pitch 100.0
+# every fourth supply bar of the SRAM, so 88% of Metal5 stays free for the buses across the columns
+# strap centres over the second VDD bar of the lower half (15.5 um) and the matching VSS bar of the mirrored upper half (445.83 um)
+set sram_bar_pitch 11.24
+set sram_strap_pitch [expr {4 * $sram_bar_pitch}]
+set sram_strap_width 2.81
+set sram_strap_offsets {16.905 447.235}
+set sram_straps_per_half 8
+
+# placement
+set signal_layers Metal1-Metal5
+set place_density 0.60
+
+# scan
+set scan_chain_count 4
+set scan_flop_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set synchronizer_first_stage {*stage1*}
+set scan_lane_width 60.0
