@@ -85,6 +85,12 @@ name = ["u_pad_det_clk/pad", "u_pad_det_data_*/pad", "u_pad_det_valid/pad", "u_p
         "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
 reason = "every output drives 10 pF on the board, above the pad's Liberty limit but inside its delay tables"
 
+# the kit's SRAM views give the read data pins a load limit of 6.4e-14 pF, a unit slip that no wire meets;
+# their delay tables reach 0.064 pF, which the flow uses as the limit
+[[timing.macro_pin]]
+name = ["u_core.u_history.g_bank*.u_bank.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM Liberty states the read data load limit as 6.4e-14 pF, below any wire; the pins are held to the SDC and to the 0.064 pF range of their tables"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
