@@ -186,7 +186,7 @@ so ``q`` is 0 to 3 whatever the order of the thresholds. Cells pack 32 to a 64-b
 
 A window line ends at its cell 127, at the next line start, or at the next scan start, whichever comes first. A line that ends before cell 127 is a short line. Its missing cells are 0 and it is counted in ``SHORT_LINES``. A window line that has started always yields its four words, so a window line of which no cell lies inside the line (a line shorter than ``WIN_RG_START`` samples) yields four zero words and is also short.
 
-The ingest holds 16 words, four lines. A window line is dropped whole when, at its start, fewer than four words of room are left. A dropped line is counted in ``LINES_DROPPED`` and sets ``IRQ_STATUS.dropped``. A dropped line reads as zeros in the history, like a line that never arrived.
+The ingest holds 16 words, four lines. A window line is dropped whole when, at its start, fewer than four words of room are left. A dropped line is counted in ``LINES_DROPPED`` and sets ``IRQ_STATUS.dropped``, and is not counted as short. It reads as zeros in the history, like a line that never arrived.
 
 After ``rst_n`` or an ingest reset the ingest takes nothing until the next scan start.
 
