@@ -396,7 +396,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - ``0x0000``
      - longest pass in ``clk`` cycles, from its first group to its last, both counted
 
-The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history.
+The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history. An event in the same cycle as a write that clears its bit leaves the bit set.
 
 ``STATUS.busy`` is 1 from the start of a pass until its last group has left the engine. ``STATUS.slots_valid`` is 1 while the slots of ages 1 to 5 are valid.
 
