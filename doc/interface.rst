@@ -269,7 +269,7 @@ A pass runs for each window line that arrived whole, while ``CTRL.run`` is 1 and
    * - ``[4:0]``
      - scan number, modulo 32
 
-A 128-hypothesis pass takes 128 ``clk`` cycles, one group of four a cycle, and ``PASS_CYCLES`` holds the longest pass seen. A pass may start late when the detection port is slow: the engine starts each 32-cell segment only once the records of the segment before the previous one are in the detection queue. When lines then arrive faster than passes end, the ingest drops lines as above.
+A 128-hypothesis pass takes 128 ``clk`` cycles, one group of four a cycle, and ``PASS_CYCLES`` holds the longest pass seen, stalls included. With the host ready, a pass of ``H`` hypotheses takes exactly ``4 * ceil(H / 4)`` cycles when each segment has at least 10 groups (``H`` from 37 to 128). A smaller grid takes longer, because a segment may start only once the records of the segment before the previous one have reached the detection queue, and a group needs 10 cycles from issue to the reduction. A pass may start late when the detection port is slow: the engine starts each 32-cell segment only once the records of the segment before the previous one are in the detection queue. When lines then arrive faster than passes end, the ingest drops lines as above.
 
 Detection port
 --------------

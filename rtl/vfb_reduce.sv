@@ -48,6 +48,7 @@ module vfb_reduce #(
     logic                       accumulator_parity;
 
     logic                       handoff;
+    logic [31:0]                handoff_hit;
     logic                       emit_clk;
     logic                       emit_loaded;
     logic [31:0]                emit_hit;
@@ -195,33 +196,35 @@ module vfb_reduce #(
         end
     end
 
+    always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            handoff_hit[i] = best_valid[i] && segment_report[accumulator_parity] && (best_score[i] >= segment_thresh[accumulator_parity]);
+        end
+    end
+
     assign slot_free = !record_valid || record_ready;
     assign send = slot_free && (emit_hit != 32'd0);
     assign finish = emit_loaded && (emit_hit == 32'd0) && slot_free;
+
+    // a segment without crossings is done at its handoff and never loads the buffer
+    assign segment_done = finish || (handoff && (handoff_hit == 32'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             emit_loaded <= 1'b0;
             emit_hit <= '0;
-            segment_done <= 1'b0;
         end else if (clear) begin
             emit_loaded <= 1'b0;
             emit_hit <= '0;
-            segment_done <= 1'b0;
+        end else if (handoff) begin
+            emit_loaded <= (handoff_hit != 32'd0);
+            emit_hit <= handoff_hit;
         end else begin
-            segment_done <= finish;
-            if (handoff) begin
-                emit_loaded <= 1'b1;
-                for (int i = 0; i < 32; i++) begin
-                    emit_hit[i] <= best_valid[i] && segment_report[accumulator_parity] && (best_score[i] >= segment_thresh[accumulator_parity]);
-                end
-            end else begin
-                if (finish) begin
-                    emit_loaded <= 1'b0;
-                end
-                if (send) begin
-                    emit_hit <= emit_hit & ~first_hit;
-                end
+            if (finish) begin
+                emit_loaded <= 1'b0;
+            end
+            if (send) begin
+                emit_hit <= emit_hit & ~first_hit;
             end
         end
     end
