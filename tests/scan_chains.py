@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+
+import re
+import sys
+
+
+def netlist_registers(path):
+    scan = set()
+    plain = set()
+    for match in re.finditer(r"^\s*sg13g2_(s?)df\w*\s+\\?(\S+)\s*\(", open(path).read(), re.M):
+        (scan if match.group(1) else plain).add(match.group(2))
+    return scan, plain
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: scan_chains.py CHAIN_FILE NETLIST OUTPUT")
+    chain_file, netlist, output = sys.argv[1:]
+
+    # chain, position, edge, clock root and register, with Tcl's escapes
+    chains = {}
+    for number, line in enumerate(open(chain_file), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 5:
+            sys.exit(f"{chain_file}:{number}: expected 5 fields")
+        chain, position, edge, _root, name = fields
+        name = name.replace("\\[", "[").replace("\\]", "]")
+        chains.setdefault(int(chain), []).append((int(position), edge, name))
+
+    if sorted(chains) != [0, 1, 2, 3]:
+        sys.exit(f"{chain_file}: chains {sorted(chains)}, expected 0 to 3")
+    for chain, members in chains.items():
+        members.sort()
+        if [position for position, _, _ in members] != list(range(len(members))):
+            sys.exit(f"{chain_file}: chain {chain} positions are not 0 to {len(members) - 1}")
+
+    # every register of the netlist is a scan register in exactly one chain
+    listed = [name for members in chains.values() for _, _, name in members]
+    registers, plain = netlist_registers(netlist)
+    if not registers:
+        sys.exit(f"{netlist}: no scan registers found")
+    duplicated = len(listed) - len(set(listed))
+    missing = registers - set(listed)
+    unknown = set(listed) - registers
+    print(f"scan chains: {len(registers)} scan registers in the netlist, {len(listed)} in the chain file")
+    for name in sorted(missing)[:10]:
+        print(f"not in any chain: {name}")
+    for name in sorted(plain)[:10]:
+        print(f"not a scan register: {name}")
+    if unknown:
+        for name in sorted(unknown)[:10]:
+            print(f"not in the netlist: {name}")
+        sys.exit(f"{chain_file}: {len(unknown)} registers are not in {netlist}")
+
+    longest = max(len(members) for members in chains.values())
+    with open(output, "w") as out:
+        lengths = ", ".join(str(len(chains[chain])) for chain in range(4))
+        out.write(f"localparam int LONGEST = {longest};\n")
+        out.write(f"localparam int LENGTH [4] = '{{{lengths}}};\n")
+        out.write(f"localparam int LISTED_FAULTS = {duplicated + len(missing) + len(plain)};\n")
+        falling = []
+        for chain in reversed(range(4)):
+            mask = sum(1 << position for position, edge, _ in chains[chain] if edge == "fall")
+            falling.append(f"{longest}'h{mask:x}")
+        out.write(f"localparam bit [3:0][LONGEST-1:0] FALLING = {{{', '.join(falling)}}};\n")
+        out.write("logic [3:0][LONGEST-1:0] state;\n\n")
+        for chain in range(4):
+            for position, edge, name in chains[chain]:
+                out.write(f"assign state[{chain}][{position}] = u_chip.\\{name} .Q;\n")
+            out.write("\n")
+
+
+if __name__ == "__main__":
+    main()
