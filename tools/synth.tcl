@@ -32,7 +32,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # scan inputs are read only once the chains are stitched
 set_dont_touch [get_cells u_pad_*]
 
-synthesize
+synthesize -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
