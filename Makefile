@@ -9,6 +9,7 @@ PYTHON ?= python3
 BUILD := build
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
+EQUIV := $(BUILD)/equiv
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
@@ -24,7 +25,7 @@ SRAM_LIBERTY := $(SRAM_LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_1
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place def picture check-floorplan clean FORCE
+.PHONY: synth lanes floorplan place def netlist picture check-floorplan equiv clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -111,6 +112,11 @@ def: $(PNR)/3_place.def
 $(PNR)/%.def: $(PNR)/%.odb flow/write_def.tcl
 	$(call run,DATABASE=$< RESULT=$@ $(LAYOUT) flow/write_def.tcl,$(PNR)/$*_def.log)
 
+netlist: $(PNR)/3_place.v
+
+$(PNR)/%.v: $(PNR)/%.odb flow/write_netlist.tcl flow/settings.tcl
+	$(call run,DATABASE=$< RESULT=$@ $(LAYOUT) flow/write_netlist.tcl,$(PNR)/$*_netlist.log)
+
 picture: $(PNR)/3_place.png
 
 $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl
@@ -119,7 +125,31 @@ $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl
 check-floorplan: $(PNR)/3_place.def $(FLOW_COMMON)
 	DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl
 
+# equivalence of the RTL and the netlist of the stage that ran last, scan_en held at 0 and the scan
+# outputs taken off both sides
+STAGES := 3_place
+EQUIV_STAGE ?= $(or $(basename $(notdir $(firstword $(shell ls -t $(wildcard $(STAGES:%=$(PNR)/%.odb)) 2>/dev/null)))),3_place)
+EQUIV_WALL_S ?= 600
+
+equiv: $(EQUIV)/equiv.ok
+
+$(EQUIV)/netlist.sha256: $(PNR)/$(EQUIV_STAGE).odb flow/write_netlist.tcl flow/settings.tcl FORCE
+	$(call stamp,$(EQUIV_STAGE))
+
+$(EQUIV)/netlist.v: $(EQUIV)/netlist.sha256
+	$(call run,DATABASE=$(PNR)/$(EQUIV_STAGE).odb REMOVE_PORTS='scan_out*' RESULT=$@ $(LAYOUT) flow/write_netlist.tcl,$(EQUIV)/netlist.log)
+
+$(EQUIV)/inputs.sha256: $(EQUIV)/netlist.v $(RTL) $(SYNTH)/$(TOP).v $(SRAM_LIBERTY) tools/equiv.tcl FORCE
+	$(call stamp,$(EQUIV_WALL_S))
+
+$(EQUIV)/equiv.ok: $(EQUIV)/inputs.sha256
+	@rm -f $@
+	$(call run,EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL)" EQUIV_NETLIST=$(EQUIV)/netlist.v EQUIV_STAGES=$(SYNTH)/stages \
+	    EQUIV_OUT=$(EQUIV) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIVALENCE),$(EQUIV)/equiv.log)
+	@tail -n 1 $(EQUIV)/equiv.log
+	touch $@
+
 clean:
-	rm -rf $(SYNTH) $(PNR) $(SRAM_LIBERTY_DIR)
+	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(SRAM_LIBERTY_DIR)
 
 FORCE:

@@ -73,12 +73,27 @@ proc adopt_buffers {} {
     }
 }
 
+# until the trees are built, clk_det_out carries the delay of its own pad, which the det_* outputs also
+# pass. The timer gives a generated clock no latency behind an ideal master, so the pad path is timed with
+# both clocks propagated and set as the source latency of clk_det_out.
+proc time_forwarded_clock {} {
+    set clocks [get_clocks {clk_det clk_det_out}]
+    set_propagated_clock $clocks
+    set early [[lindex [find_timing_paths -path_delay max -to [get_ports det_valid]] 0] target_clk_delay]
+    set late [[lindex [find_timing_paths -path_delay min -to [get_ports det_valid]] 0] target_clk_delay]
+    unset_propagated_clock $clocks
+    set_clock_latency -source -early [expr {$early * 1e9}] [get_clocks clk_det_out]
+    set_clock_latency -source -late [expr {$late * 1e9}] [get_clocks clk_det_out]
+    puts [format "clk_det_out source latency %.3f ns early, %.3f ns late" [expr {$early * 1e9}] [expr {$late * 1e9}]]
+}
+
 # global placement, then the chains by location
 global_placement -timing_driven -density $place_density
 adopt_buffers
 source $flow_dir/scan_stitch.tcl
 
 estimate_parasitics -placement
+time_forwarded_clock
 repair_design
 adopt_buffers
 detailed_placement
@@ -99,10 +114,11 @@ foreach net {VDD VSS} {
 
 # placed timing
 estimate_parasitics -placement
+time_forwarded_clock
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
 report_checks -path_delay max -group_path_count 1 -format end -digits 3 > $reports/place_groups.rpt
-report_wns -digits 3
+report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_design_area

@@ -12,8 +12,8 @@ set dont_use_cells {
 # the core is a whole number of sites (0.48 um) and rows (3.78 um), fixed at RTL freeze
 set site_width 0.48
 set row_height 3.78
-set core_sites 5040
-set core_rows 640
+set core_sites 5558
+set core_rows 572
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 
@@ -104,3 +104,7 @@ set scan_flop_twins {
 }
 set synchronizer_first_stage {*stage1*}
 set scan_lane_width 60.0
+
+# netlists
+# cells with no function, left out of the written netlists
+set physical_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*}
