@@ -153,3 +153,19 @@ clean:
 	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(SRAM_LIBERTY_DIR)
 
 FORCE:
+
+include tests/checks.mk
+
+# continuous integration: sources, bench and the flow through placement
+SIGNOFF_CONFIG := signoff/neath_vfb.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function place check-floorplan equiv ci-early latency
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
+
+ci-early: $(PNR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
