@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slacks are in ns at the slow corner (1.08 V, 125 C) unless the row says otherwise, and the cell area is the standard-cell area of the netlist at that stage, without the SRAMs. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - lanes
+     - a9efbca
+     - synthesis, LANES 3 to 6
+     - see record
+     - see record
+     - not timed
+     - \-
+     - \-
+     - 0.90 mm2 at LANES 4
+     - `lanes <lanes.rst>`__
+   * - place-square
+     - 0359777
+     - placement, 2419.2 x 2419.2 um core
+     - -1.978 (``det_*``, ideal forwarded clock); +0.818 on ``clk_core``
+     - -25.713
+     - -0.728
+     - \-
+     - \-
+     - 0.93 mm2 placed
+     - `place-square <place-square.rst>`__
+   * - place-wide
+     - d325aa2
+     - placement, 2667.84 x 2162.16 um core
+     - +0.744
+     - 0.000
+     - -0.706
+     - \-
+     - \-
+     - 0.90 mm2 synthesized, 53.2% placed utilization
+     - `place-wide <place-wide.rst>`__
