@@ -25,22 +25,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "vid_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "spi_sck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "vid_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "neath_vfb_tb",
     "files": [
       "model/vfb_model.sv",
       "tb/vfb_bench_pkg.sv",
-      "tb/vfb_video_source.sv",
-      "tb/vfb_spi_host.sv",
+      "tb/vfb_pins.sv",
+      "tb/vfb_runs_pkg.sv",
+      "tb/vfb_pin_probe.sv",
       "tb/vfb_det_sink.sv",
       "tb/neath_vfb_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=registers",
@@ -57,9 +76,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/vfb_model.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
