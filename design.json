@@ -57,9 +57,7 @@
       "tb/vfb_det_sink.sv",
       "tb/neath_vfb_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "plusargs": [
       "+test=workload",
       "+test=registers",
@@ -72,7 +70,8 @@
       "+test=reset_ingest",
       "+test=reset_detect",
       "+test=reset_chip"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/vfb_model.sv",

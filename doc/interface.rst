@@ -209,7 +209,7 @@ A slot is valid once a whole scan has been written into it. Records are sent for
 - the first scan after an ingest reset,
 - a scan start at which one or more whole scans were skipped, because every line of them was dropped or the ingest was in reset.
 
-The first scan after a clear is number 0 in the record, and each later scan adds 1. After the engine reset the history discards words until the next scan start.
+The first scan after a clear is number 0 in the record, and each later scan adds 1. After the engine reset the history discards words until the next scan start. A scan cut off by the engine reset does not end in the history, so it neither counts in ``SCANS`` nor sets ``IRQ_STATUS.scan_done``.
 
 Hypotheses
 ----------
@@ -288,7 +288,7 @@ The first byte is the command: bit 7 is 1 for a read and 0 for a write, and bits
 - A write follows the command with 16 data bits. Every further 16 bits in the same frame write the same address again, which loads the grid in one frame. Bits after the last whole 16 are discarded.
 - A read follows the command with one turnaround byte, whose MOSI bits are ignored, and then 16 data bits on ``spi_miso``. The value is taken in the core during the turnaround byte. ``spi_miso`` is 0 outside the data bits, and after them, while ``spi_cs_n`` is low.
 
-``spi_miso`` is high impedance while ``spi_cs_n`` is high. The frame's bit count and shift register are held in reset while ``spi_cs_n`` is high or ``rst_n`` is low, so the first rising edge of ``spi_sck`` after ``spi_cs_n`` falls is always the first bit of a frame. A frame during which ``rst_n`` is low is lost. Edges after ``rst_n`` rises and before ``spi_cs_n`` rises are taken as a new frame, so the host ends the frame first.
+``spi_miso`` is high impedance while ``spi_cs_n`` is high, and driven low while ``spi_cs_n`` is low and ``rst_n`` is low. The frame's bit count and shift register are held in reset while ``spi_cs_n`` is high or ``rst_n`` is low, so the first rising edge of ``spi_sck`` after ``spi_cs_n`` falls is always the first bit of a frame. A frame during which ``rst_n`` is low is lost. Edges after ``rst_n`` rises and before ``spi_cs_n`` rises are taken as a new frame, so the host ends the frame first.
 
 A write reaches the register within 4 ``clk`` cycles of the rising edge of its last data bit. Two writes in one frame are 16 SCK cycles apart, so every write lands.
 
@@ -398,7 +398,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
 
 The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history. An event in the same cycle as a write that clears its bit leaves the bit set.
 
-``STATUS.busy`` is 1 from the start of a pass until its last group has left the engine. ``STATUS.slots_valid`` is 1 while the slots of ages 1 to 5 are valid.
+``STATUS.busy`` is 1 from the start of a pass until its last group has left the engine. ``STATUS.slots_valid`` is 1 while the slots of ages 1 to 5 are valid. The sticky bits of ``STATUS`` are cleared only by ``rst_n``, and ``IRQ_STATUS`` carries the same events in bits that the host clears.
 
 ``CTRL.run`` at 0 stops the engine at the end of the pass in progress. Lines are still written into the history, so the scans stay whole. A write to ``GRID_DATA`` or ``GRID_COUNT`` while ``CTRL.run`` or ``STATUS.busy`` is 1 is refused: nothing changes, ``GRID_INDEX`` included, and ``STATUS.refused`` and ``IRQ_STATUS.refused`` are set.
 
