@@ -17,15 +17,16 @@ MODE_SDC := constraints/func.sdc constraints/shift.sdc
 UNITS := vfb_video_ingest vfb_async_fifo vfb_history vfb_bank vfb_engine vfb_sequencer vfb_grid_table \
          vfb_crossbar vfb_lane vfb_reduce vfb_det_out vfb_spi_target vfb_regs
 LANE_COUNTS := 3 4 5 6
-FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/procs.tcl $(SRAM_LIBERTY)
+FLOW_COMMON = flow/settings.tcl flow/libraries.tcl flow/procs.tcl $(SRAM_LIBERTY) $(SRAM_FAST_LIBERTY)
 CORE_RTL := $(filter-out %/$(TOP).sv,$(RTL))
 
 SRAM_LIBERTY_DIR := $(BUILD)/lib
 SRAM_LIBERTY := $(SRAM_LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_FAST_LIBERTY := $(SRAM_LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place def netlist picture check-floorplan equiv clean FORCE
+.PHONY: synth lanes floorplan place cts def netlist picture check-floorplan equiv clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -106,6 +107,16 @@ $(PNR)/constraints.ok: $(PNR)/constraints.sha256
 	done
 	touch $@
 
+# clock trees and timing repair at both corners of both modes
+cts: $(PNR)/4_cts.odb
+
+$(PNR)/4_cts.sha256: $(PNR)/3_place.odb $(MODE_SDC) flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(THREADS))
+
+$(PNR)/4_cts.odb: $(PNR)/4_cts.sha256
+	$(call run,DATABASE=$(PNR)/3_place.odb MODE_SDC="$(MODE_SDC)" REPORTS=$(PNR)/reports RESULT=$@ \
+	    $(LAYOUT) flow/cts.tcl,$(PNR)/4_cts.log)
+
 # views of the placed design
 def: $(PNR)/3_place.def
 
@@ -127,7 +138,7 @@ check-floorplan: $(PNR)/3_place.def $(FLOW_COMMON)
 
 # equivalence of the RTL and the netlist of the stage that ran last, scan_en held at 0 and the scan
 # outputs taken off both sides
-STAGES := 3_place
+STAGES := 3_place 4_cts
 EQUIV_STAGE ?= $(or $(basename $(notdir $(firstword $(shell ls -t $(wildcard $(STAGES:%=$(PNR)/%.odb)) 2>/dev/null)))),3_place)
 EQUIV_WALL_S ?= 600
 
@@ -158,7 +169,7 @@ include tests/checks.mk
 
 # continuous integration: sources, bench and the flow through placement
 SIGNOFF_CONFIG := signoff/neath_vfb.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-early
 
