@@ -3,7 +3,9 @@ NEATH-VFB design
 
 NEATH-VFB is a velocity-filter-bank scan correlator for marine radar. It sits between the receiver's digitizer and the display processor, quantizes the video inside a guard-zone window of 256 azimuth lines by 128 range cells, keeps the last six scans in twelve 512x64 SRAMs, and scores up to 128 constant-velocity hypotheses for each cell of a new line. A cell whose best score reaches a programmed threshold leaves the chip as a 32-bit detection record.
 
-The chip is built in IHP SG13G2 with a core clock of 118 MHz (8.474 ns) at the slow corner. It is signed off and laid out flat as one level, ``neath_vfb``, which holds the pad ring and one ``vfb_core``. The four lanes share a 640-bit age bus and feed one reduction, so a partition boundary would cut the widest bus of the design. The sizing parameter ``LANES`` (3 to 6) is the number of hypotheses scored per cycle. It is 4 in this document until trial synthesis sets it.
+The chip is built in IHP SG13G2 with a core clock of 118 MHz (8.474 ns) at the slow corner. It is signed off and laid out flat as one level, ``neath_vfb``, which holds the pad ring and one ``vfb_core``. The four lanes share a 640-bit age bus and feed one reduction, so a partition boundary would cut the widest bus of the design.
+
+The sizing parameter ``LANES`` is the number of hypotheses scored per cycle, and it is 4. The specification allows 3 to 6, chosen once trial synthesis gives the area. Trial synthesis gave 49,601 cells at three lanes and 52,011 at four (run record lanes, ``runs/lanes.rst``, with the table for every count). Three lanes would be nearer the specification's estimate of about 31,000 cells, but a 128-hypothesis pass would then take 172 cycles and miss the locked target of 128 cycles. No target is relaxed, so four lanes is the count used, and the cell count against the estimate is listed as open in ``signoff/pending``.
 
 Pins, registers, records and the behaviour seen at the ports are specified in NEATH-VFB interface. This document does not repeat them, and where the two differ the interface applies.
 
@@ -69,7 +71,7 @@ Units
      - window gating, quantizing, packing, line completion, the queue entry fields
    * - ``vfb_async_fifo``
      - ``clk_vid`` to ``clk_core``
-     - the 16-entry ingest queue with Gray pointers
+     - the ingest queue of four line slots, with Gray line pointers
    * - ``vfb_history``
      - ``clk_core``
      - slot rotation, age map, valid bits, scan number, zero fill, newest-line register, write path, the twelve ``vfb_bank``
@@ -140,7 +142,7 @@ A pass reads the older scans through a fixed six-stage schedule. Each stage ends
 
 The bank-address-to-lane-input latency is counted from the edge at which S0 takes a group to the edge at which S5 takes that group's data. It is five cycles for every bank, and the latency simulation measures it for each of the twelve banks. The adder trees and the reduction follow S5 in further stages, as many as timing needs.
 
-For each of the four segments of the line the sequencer issues ``G = ceil(H / LANES)`` groups, one a cycle, with no bubble between segments. A pass therefore takes ``4 * G`` cycles, which is 128 at four lanes and the full grid. Idle lanes of the last group are masked. A pass for a line starts once the line's four words are in the newest-line register, ``CTRL.run`` is 1 and ``H`` is not 0.
+For each of the four segments of the line the sequencer issues ``G = ceil(H / LANES)`` groups, one a cycle, with no bubble between segments. A pass therefore takes ``4 * G`` cycles, which is 128 at four lanes and the full grid, as long as the host is ready and each segment has at least 10 groups (``H`` of 37 or more). A group takes 10 cycles from issue to the reduction, and a segment starts only once the segment before the previous one has been queued (see Detections), so a smaller grid leaves gaps between segments. Idle lanes of the last group are masked. A pass for a line starts once the line's four words are in the newest-line register, ``CTRL.run`` is 1 and ``H`` is not 0.
 
 Newest line
 ~~~~~~~~~~~
@@ -154,12 +156,12 @@ Line completion
 
 The ingest closes each window line at cell 127, at the next line start or at the next scan start, whichever comes first. It pads the open word with zeros, sends any missing words as zeros and counts the line in ``SHORT_LINES``. Each window line that started therefore yields four words and gets a pass.
 
-The ingest writes one word a ``vid_clk`` cycle. A short line can still owe up to four words when the next line starts, so the room check at a line start counts the owed words as used. A line is dropped whole when less than four entries of room remain after them (NEATH-VFB design review, row D7).
+The ingest queue holds four line slots of four words. The ingest writes each word into the slot of its line as the word fills, and the write pointer moves once per line, when the line closes. The slot keeps the number of words written, and the read side gives zeros for the words past it, so padding a short line takes no write cycle. The read pointer moves when the fourth word of a slot has been taken. A window line is accepted at its start only when a slot is free, and is otherwise dropped whole. Room is therefore counted in whole lines, and no line can owe words to the queue (NEATH-VFB design review, row D7).
 
 Scan boundary and valid slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ingest queue entry carries the tags that the history needs to place the word and to find scan boundaries.
+Each line slot holds the window line, the ``starts`` count and the ``clear`` flag once, with its words. The history takes the slot word by word, and each word carries the fields that the history needs to place it and to find scan boundaries. ``starts`` and ``clear`` are given with word 0 only.
 
 .. list-table::
    :header-rows: 1
@@ -178,14 +180,14 @@ Each ingest queue entry carries the tags that the history needs to place the wor
      - word ``w`` of the line
    * - ``starts``
      - 2
-     - scan starts since the previous entry written, saturating at 2
+     - scan starts since the previous line written, saturating at 2
    * - ``clear``
      - 1
-     - first entry of a scan that uses new settings or that follows an ingest reset
+     - first line of a scan that uses new settings or that follows an ingest reset
 
-Lines that did not arrive are written as zeros, two words a cycle, with no pass and no records. This covers lines skipped or dropped within a scan and the lines after the last one received when the next scan starts early. When an entry with ``starts`` at 1 arrives, the remaining lines of the old scan are filled, the old slot is marked valid and the slots rotate. When ``starts`` is 2, or ``clear`` is 1, all valid bits are cleared and the scan number returns to 0. A host stall of about one scan therefore cannot merge two scans into one slot, and a scan taken with old settings is not counted after a change.
+Lines that did not arrive are written as zeros, two words a cycle, with no pass and no records. This covers lines skipped or dropped within a scan and the lines after the last one received when the next scan starts early. When a word with ``starts`` at 1 arrives, the remaining lines of the old scan are filled, the old slot is marked valid and the slots rotate. When ``starts`` is 2, or ``clear`` is 1, all valid bits are cleared and the scan number returns to 0. A host stall of about one scan therefore cannot merge two scans into one slot, and a scan taken with old settings is not counted after a change.
 
-The first words of a new scan go into the slot that the last pass of the old scan still reads as age 5. The write path holds them until that pass has ended. A slot is valid once a whole scan has been written into it, and records are sent only while the slots of ages 1 to 5 are valid. After a clear the first scan is number 0, and records resume in scan number 5, the sixth.
+The first words of a new scan go into the history slot that the last pass of the old scan still reads as age 5. The write path holds them until that pass has ended. A slot is valid once a whole scan has been written into it, and records are sent only while the slots of ages 1 to 5 are valid. After a clear the first scan is number 0, and records resume in scan number 5, the sixth.
 
 Detections
 ~~~~~~~~~~
@@ -235,7 +237,7 @@ Clocks
 
 Each clock has 250 ps of setup and 50 ps of hold uncertainty. The chip is timed in two modes. Mode ``func`` has all functional clocks with ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` has ``clk_scan`` alone with ``test_mode`` at 1 and ``scan_en`` left free. Both the shift paths and the capture paths between the functional domains are then timed at both corners.
 
-The divider's output is buffered to the ``det_clk`` pad and clocks the detection output side, which gives the port its own clock at the boundary. The divider register is reset with the core, because the four-state reset simulation needs a known ``det_clk``, and ``det_clk`` is then low while ``rst_n`` is low. The interface does not say so yet (NEATH-VFB design review, row D5). ``clk_core``, ``clk_vid`` and ``clk_det`` each have a ``vfb_reset_sync``. The falling-edge registers of the chip are the detection output registers (``det_data``, ``det_valid``, ``det_last``) and the ``spi_miso`` register.
+The divider's output is buffered to the ``det_clk`` pad and clocks the detection output side, which gives the port its own clock at the boundary. The divider register is reset with the core, because the four-state reset simulation needs a known ``det_clk``, and ``det_clk`` is then low while ``rst_n`` is low (NEATH-VFB design review, row D5). ``clk_core``, ``clk_vid`` and ``clk_det`` each have a ``vfb_reset_sync``. The chip has 23 falling-edge registers: the detection output registers (``det_data``, ``det_valid``, ``det_last``), the detection queue's read pointer (4 bits) and the ``spi_miso`` register.
 
 Detection port timing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +249,8 @@ The output registers launch on the falling edge of ``clk_det``, half a period (8
    hold slack = 8.474 - 2.0 - 0.5 - 0.05 + D = 5.92 ns + D
 
 so ``D`` must lie between -5.9 ns and 3.7 ns. A launch on the sampling edge itself fails the host's hold by about 2.7 ns, because data and clock leave their pads together.
+
+Before the clock tree is built, the router does not propagate ``clk_det_out`` through the ``det_clk`` pad, because its master clock is still ideal. The flow therefore measures the pad's delay and applies it to ``clk_det_out`` as source latency (5.218 ns early, 5.809 ns late at the slow corner). The placed design then meets the output budget with 3.252 ns to spare (run record place-wide).
 
 ``det_ready`` is launched by the host from its received ``det_clk`` and is captured on the rising edge of ``clk_det``, one period after the edge that the host launched it from. At the slow corner ``det_clk`` leaves its pad about 5 ns after the divider's edge (about 4.3 ns of that in the 16 mA pad at 10 pF). The host may change ``det_ready`` up to 5 ns later and the input pad adds up to 0.8 ns, so ``det_ready`` settles about 11 ns after the internal edge. The falling edge at 8.474 ns is too early for it, and the next rising edge leaves about 6 ns. At the fast corner the earliest change is about 2.9 ns after the edge, which holds against the same rising edge by about 2 ns. The registered ready then steers the falling-edge output registers half a period later.
 
@@ -300,7 +304,8 @@ Crossings
 
 Every crossing path is bounded in ``func`` mode by a maximum delay of 8.474 ns without clock latency, and its hold check is removed. A Gray pointer then changes by at most one code per sampling edge, and held data settles before the toggle that qualifies it is seen.
 
-The settings go to ``clk_vid`` through a held copy that is loaded only when the previous transfer has been acknowledged. A setting written while a transfer is in flight is sent after the acknowledge. A plain toggle would lose two writes made while ``vid_clk`` is slow or stopped, because the second toggle cancels the first. A change takes effect in the ingest at the first scan start after the copy arrives, and that scan's first entry carries ``clear``. A second write can therefore reach the ingest one transfer later than the interface's figure (NEATH-VFB design review, row D3).
+The settings go to ``clk_vid`` through a held copy that is loaded only when the previous transfer has been acknowledged. A setting written while a transfer is in flight is sent after the acknowledge. A plain toggle would lose two writes made while ``vid_clk`` is slow or stopped, because the second toggle cancels the first. A change takes effect in the ingest at the first scan start after the copy arrives, and that scan's first line carries ``clear``. A second write reaches the ingest one transfer after the first (NEATH-VFB design review, row D3).
+
 
 Resets
 ------
@@ -390,15 +395,17 @@ Utilization is the standard-cell area of the synthesized netlist with scan flops
 
    U = (A_cells + 1.801 mm2) / (W x H - 0.16 mm2)
 
-At the starting utilization of 52% the core area is
+Synthesis at four lanes (``make synth``) gives 51,937 standard cells with 10,429 registers and 0.903 mm2 of cell area. With every register counted as a scan register, A_cells is 1.111 mm2. At the starting utilization of 52% the core area is then
 
-   W x H = (A_cells + 1.801 mm2) / 0.52 + 0.16 mm2
+   W x H = (1.111 mm2 + 1.801 mm2) / 0.52 + 0.16 mm2 = 5.760 mm2
 
-About 5,000 registers at 69 um2 (``sg13g2_sdfrbp_1``) and the range shifters take 0.44 mm2, and the first estimate of all cells is 0.75 mm2. That gives 5.07 mm2, first taken as W x H = 2350 x 2160 um (aspect 1.09, utilization 51.9%). The height is set by the SRAM columns (440 um below them, 1589 um of column, 131 um above), and it is kept at 2160 um while the aspect stays within 1.25. The width is then the area over 2160 um. A_cells, and with it W, the east columns' positions and the centre strip, are to be set from trial synthesis, and the outline is frozen at RTL freeze.
+The height is set by the SRAM columns (442.26 um below them, 1589.62 um of column and 130.28 um above) and is 572 rows of 3.78 um, 2162.16 um. The core is 5558 sites of 0.48 um wide, 2667.84 um, with an aspect of 1.234, which gives
 
-The registers that the units above name come to about 9,500 at four lanes (bank registers 1,668, grid table 2,048, lane inputs 1,536, ingest queue 1,232, age registers 640, others about 2,400), so the cells may reach about 1.0 mm2. The same formula then gives W = 2570 um (aspect 1.19). Above about 1.15 mm2 of cells the aspect would pass 1.25 at this height, and H grows instead.
+   U = 2.912 mm2 / (2667.84 um x 2162.16 um - 0.16 mm2) = 2.912 mm2 / 5.608 mm2 = 51.9%
 
-On each side the die adds a 60 um gap for the core supply ring, the 180 um pad ring, 70 um for the bond pads and 70 um for the seal ring, 380 um in all. The first outline, snapped to 4,896 sites and 572 rows (2350.08 x 2162.16 um), gives a die of about 3110 x 2926 um (to be set from trial synthesis). The 24 pads of the east edge then take 1,920 um of the 2,290 um between the corner cells.
+After placement, with the repair buffers and tie cells, the cells take 1.181 mm2 and ``make check-floorplan`` reads 53.2%. The outline is fixed at RTL freeze, which has not yet been declared.
+
+On each side the die adds a 60 um gap for the core supply ring, the 180 um pad ring, 70 um for the bond pads and 70 um for the seal ring, 380 um in all. The margin is rounded up to whole sites on the west and east sides (380.16 um) and to whole rows on the south and north sides (381.78 um), so the die is 3428.16 x 2925.72 um. The 24 pads of the east edge take 1,920 um of the 2,285.72 um between the corner cells.
 
 Keep-out
 ~~~~~~~~
@@ -408,66 +415,73 @@ The south-west corner of the core, from (0, 0) to (400, 400) um, is kept out for
 SRAM columns
 ~~~~~~~~~~~~
 
-The twelve macros stand on end in six columns of two, three at each side of the core, with their pins facing the centre. A macro on end is 191.34 um wide and 784.48 um tall, and a column of two with a 20 um gap is 1588.96 um tall. Each column's bottom is at y = 440 um, which leaves a 40 um street above the keep-out, and its top is at 2028.96 um.
+The twelve macros stand on end in six columns of two, three at each side of the core, with their pins facing the centre. A macro on end is 191.34 um wide and 784.48 um tall. Each column's bottom is at y = 440 um rounded up to the row grid, 442.26 um, which leaves a 42 um street above the keep-out. The upper macro starts on the first row at least 20 um above the lower one, at 1247.40 um, so a column is 1589.62 um tall and its top is at 2031.88 um.
 
 .. list-table::
    :header-rows: 1
 
    * - column
-     - macro x from the core's west edge (um)
+     - planned x from the core's west edge (um)
+     - placed x (um)
      - banks (top, bottom)
      - orientation
      - pins face
    * - west outer
+     - 0
      - 0
      - ``e0``, ``o0``
      - R90
      - east
    * - west middle
      - 261
+     - 261.12
      - ``e1``, ``o1``
      - R90
      - east
    * - west inner
      - 522
+     - 522.24
      - ``e2``, ``o2``
      - R90
      - east
    * - east inner
      - W - 713
+     - 1954.56
      - ``e3``, ``o3``
      - R270
      - west
    * - east middle
      - W - 452
+     - 2215.68
      - ``e4``, ``o4``
      - R270
      - west
    * - east outer
      - W - 191.34
+     - 2476.32
      - ``e5``, ``o5``
      - R270
      - west
 
-Positions are snapped to the placement grid. Each macro's pins lie along its long edge on Metal2. The address, control and clock pins sit within 16 um of the middle of that edge (376 to 408 um from its end), and the data pins spread over the whole 784 um.
+The west columns are rounded to the nearest site and the east columns down to a site, so the east outer column ends at 2667.66 um, inside the core. Each macro's pins lie along its long edge on Metal2. The address, control and clock pins sit within 16 um of the middle of that edge (376 to 408 um from its end), and the data pins spread over the whole 784 um.
 
 Channels and centre strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A 60 um channel on the pin side of each column holds that column's bank registers. The address and control register sits at the middle of each macro edge, beside the address and clock pins, and the read and write data registers are spread along the edge beside their pins. Columns of one side are 261 um apart, which leaves about 10 um between a channel and the next column.
+A 60 um channel on the pin side of each column holds that column's bank registers. The address and control register sits in a 60 um tall region at the middle of each macro edge, beside the address and clock pins, and the read and write data registers are spread along the edge beside their pins. Columns of one side are 261 um apart, which leaves about 10 um between a channel and the next column.
 
-The crossbar, sequencer, lanes and reduction fill the centre strip between the inner channels, from x = 773 um to W - 773 um, which is about 800 um wide at W = 2350 um. The lanes are stacked north to south in the order of their reduction. SPI and registers sit at the north of the strip by their pads, the detection queue and output at its east side, and the clock enters at the north middle. The ingest is placed east of the keep-out and below the west columns. The video pads lie on the west edge above the keep-out, and their wires reach the ingest through the street between the keep-out and the columns.
+The crossbar, sequencer, lanes and reduction fill the centre strip between the inner channels, from x = 773.58 um to 1894.56 um, which is 1121 um wide. The lanes have no placement region. Stacking them north to south in the order of their reduction, one region each, cost 1.4 ns of setup slack (WNS from +0.744 ns to -0.645 ns), because the age bus then spans four bands. Without regions the placer puts them two by two around the crossbar (run record place-wide, ``runs/place-wide.rst``). SPI and registers are placed in a 600 x 300 um region at the north of the strip by their pads, and the clock enters at the north middle. The ingest is placed in a region east of the keep-out and below the west columns, from x = 400 um to 773.34 um and up to y = 436 um. The video pads lie on the west edge above the keep-out, and their wires reach the ingest through the street between the keep-out and the columns. The detection queue and output are left to the placer.
 
 Signals route on Metal1 to Metal5. Over a macro Metal1 to Metal4 are blocked, so the outer and middle columns' buses, the addresses to them and the write data cross the columns nearer the centre on Metal5. Over the west inner column that is about 430 wires (64 read bits and 11 address and control bits for each of four banks, and 128 bits of write data) in the 3,780 Metal5 tracks of its 1,589 um height, with the grid's Metal5 straps taking about 12% more. The detection outputs cross the east columns to their pads on Metal5 as well.
 
-The farthest read path runs from the top of the west outer column's channel (x = 221 um, y = 2029 um) to the age registers at the core's centre (1175, 1080 um), about 1.9 mm. The read buses stay full-swing, repeated and registered at both ends. Low-swing signaling saves energy on such wires at a cost in latency (Behnam and Bojnordi, STFL: Energy-Efficient Data Movement with Slow Transition Fast Level Signaling, section 2), and here the schedule already gives the wire its own cycle.
+The farthest read path runs from the top of the west outer column's channel (x = 221 um, y = 2032 um) to the age registers near the core's centre (1334, 1081 um), about 2.1 mm. At placement, with ideal clocks, bank ``e0`` has 4.80 ns of slack from its read-data register to the age register (run record place-wide). The read buses stay full-swing, repeated and registered at both ends. Low-swing signaling saves energy on such wires at a cost in latency (Behnam and Bojnordi, STFL: Energy-Efficient Data Movement with Slow Transition Fast Level Signaling, section 2), and here the schedule already gives the wire its own cycle.
 
 Power grid
 ----------
 
-The core ring runs on TopMetal1 and TopMetal2 around the core, 20 um wide for each net, and joins the ``vdd`` and ``vss`` pads. Over the core, TopMetal1 straps 6 um wide run north to south and TopMetal2 straps 10 um wide run east to west, with one strap of each net every 100 um. The ring's two nets are 5 um apart. Each channel between columns carries one TopMetal1 strap of each net. Metal1 rails under the cells join the TopMetal1 straps through via stacks.
+The core ring runs on TopMetal1 and TopMetal2 around the core, 20 um wide for each net, 4 um from the core, and joins the ``vdd`` and ``vss`` pads. The ring's two nets are 5 um apart. Over the core, TopMetal1 straps 6 um wide run north to south and TopMetal2 straps 10 um wide run east to west, with one strap of each net every 100 um. Metal1 rails under the cells join the TopMetal1 straps through via stacks.
 
-The SRAM supply pins are Metal4 bars across the macro, which lie east to west in a column. ``VSS!`` and ``VDDARRAY!`` have a bar every 11.24 um, and ``VDD!`` has four bars near the macro's middle (376 to 408 um from its end) and short stubs along the pin edge. Metal5 straps are laid along every fourth bar, about 45 um apart, and joined to the TopMetal1 straps above, which leaves about 88% of Metal5 over the macro for the buses. Each of the three pins must reach a strap of its own, and ``VDD!`` and ``VDDARRAY!`` both go to ``vdd``.
+The SRAM supply pins are Metal4 bars across the macro, which lie east to west in a column. ``VSS!`` and ``VDDARRAY!`` have a bar every 11.24 um, and ``VDD!`` has four bars near the macro's middle (376 to 408 um from its end) and short stubs along the pin edge. Metal5 straps 2.81 um wide are laid along every fourth bar, 44.96 um apart, and joined to the TopMetal1 straps above, which leaves about 88% of Metal5 over the macro for the buses. The bars of one half of the macro mirror those of the other, so each half has its own set of eight straps. Each of the three pins must reach a strap of its own, and ``VDD!`` and ``VDDARRAY!`` both go to ``vdd``.
 
 The IR limit is 3% per rail of the typical supply, 1.2 V, which is 36 mV. The chip is one level and takes the whole budget. It is split as follows:
 
@@ -476,26 +490,47 @@ The IR limit is 3% per rail of the typical supply, 1.2 V, which is 36 mV. The ch
 - via stacks, Metal1 rails and macro bars, 6 mV
 - margin, 6 mV
 
-The power is estimated until the workload measures it. Ten SRAM reads a cycle at 69 pJ each (typical Liberty) take 81 mW while a pass runs, and the logic, clock and buses are estimated at 55 mW, about 135 mW or 113 mA per rail with passes back to back. The average current density is then 22 mA/mm2, and an SRAM column while reading draws about 45 mA/mm2. A strap fed at both ends with a uniform load drops
+The power is estimated until the workload's activity has been run through the power analysis. Ten SRAM reads a cycle at 69 pJ each (typical Liberty) take 81 mW while a pass runs, and the logic, clock and buses are estimated at 55 mW, about 135 mW or 113 mA per rail with passes back to back. Over the 5.77 mm2 core the average current density is then 20 mA/mm2, and an SRAM column while reading draws about 45 mA/mm2. A strap fed at both ends with a uniform load drops
 
    dV = j x p x R x L^2 / (8 x w)
 
-with ``j`` the current density, ``p`` the strap pitch, ``R`` the sheet resistance, ``L`` the length and ``w`` the width. For the TopMetal1 straps (0.021 ohm/sq, L = 2160 um, w = 6 um) that is 4.5 mV at 22 mA/mm2 and 9.2 mV at 45 mA/mm2, within the mesh's 12 mV. The TopMetal2 straps (0.0145 ohm/sq, L = 2350 um) give 2.2 mV at the average density. The east side has no core supply pad, and the ring's drop to its middle is estimated at about 10 mV, which the IR run must confirm.
+with ``j`` the current density, ``p`` the strap pitch, ``R`` the sheet resistance, ``L`` the length and ``w`` the width. For the TopMetal1 straps (0.021 ohm/sq, L = 2162 um, w = 6 um) that is 4.0 mV at 20 mA/mm2 and 9.2 mV at 45 mA/mm2, within the mesh's 12 mV. The TopMetal2 straps (0.0145 ohm/sq, L = 2668 um, w = 10 um) give 2.5 mV at the average density. The east side has no core supply pad, and the ring's drop to its middle is estimated at about 10 mV, which the IR run must confirm.
 
-The grid also meets the DC current limits of the technology LEF. A TopMetal1 strap carries at most about 2.4 mA (5 mA over the SRAMs) against 90 mA for 6 um at 15 mA/um. A ring branch carries at most about 60 mA against 320 mA for 20 um of TopMetal2. A Metal1 rail segment between straps carries about 5 uA against 0.44 mA. A reading macro draws about 6.8 mA from each net, which the Via4 arrays on its strapped bars carry at 0.4 mA a cut with at least 20 cuts per net per macro. The IR check feeds each net at its pads.
+The grid also meets the DC current limits of the technology LEF. A TopMetal1 strap carries at most about 2.1 mA (4.9 mA over the SRAMs) against 90 mA for 6 um at 15 mA/um. A ring branch carries at most about 60 mA against 320 mA for 20 um of TopMetal2. A Metal1 rail segment between straps carries about 5 uA against 0.44 mA. A reading macro draws about 6.8 mA from each net, which the Via4 arrays on its strapped bars carry at 0.4 mA a cut with at least 20 cuts per net per macro. The IR check feeds each net at its pads.
 
 Test
 ----
 
-The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement, and the longest chain must be at most 10% longer than the shortest. At about 9,500 registers a chain is about 2,400 long (to be set from trial synthesis), which takes 96 us to load at 25 MHz.
+The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement, and the longest chain must be at most 10% longer than the shortest. Each chain ends on a rising-edge register of ``clk_core``, never on the first stage of a synchronizer.
 
-Clock gates are ``sg13g2_slgcp_1`` behind ``vfb_clock_gate``, with ``SCE`` on ``scan_en`` to hold the gates open while shifting. They serve registers that load only now and then, such as the grid table and the entries of the two queues.
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - falling-edge registers at the scan-in end
+   * - 0
+     - 2608
+     - none
+   * - 1
+     - 2608
+     - none
+   * - 2
+     - 2608
+     - 1 (``spi_miso``)
+   * - 3
+     - 2605
+     - 22 (detection outputs and the detection queue's read pointer)
+
+These are the lengths of the placed design (run record place-wide, ``make check-floorplan``), 10,429 registers in all, with the longest chain 0.1% longer than the shortest. A load of 2608 shifts takes 104 us at 25 MHz. The chains are stitched again whenever the placement changes, so the lengths are final only with the stitching of the signed-off layout.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``vfb_clock_gate``, with ``SCE`` on ``scan_en`` to hold the gates open while shifting. They serve registers that load only now and then, such as the grid table, the line slots of the ingest queue and the entries of the detection queue.
 
 In test mode ``vfb_clock_mux`` gives ``clk`` to the roots of ``clk_vid``, ``clk_spi`` and ``clk_det``, and ``vfb_reset_sync`` passes ``rst_n`` directly. The SPI frame reset takes ``rst_n`` alone in test mode. The inversion for the falling-edge registers comes after the clock mux, and those registers stay falling-edge registers in test mode.
 
-Falling-edge registers are placed at the scan-in end of a chain, ahead of every rising-edge register. In the other order a rising-edge register and the falling-edge register after it take the same bit on one shift pulse, and the bit captured in the falling-edge register is lost. At the scan-in end the falling-edge registers sample ``scan_in`` and ``scan_en`` at the falling edge of ``clk``, so those inputs must be stable across it. NEATH-VFB design review, row D2, holds the change to the scan input timing that this needs.
+Falling-edge registers are placed at the scan-in end of a chain, ahead of every rising-edge register. In the other order a rising-edge register and the falling-edge register after it take the same bit on one shift pulse, and the bit captured in the falling-edge register is lost. At the scan-in end the falling-edge registers sample ``scan_in`` and ``scan_en`` at the falling edge of ``clk``, 20 ns after the rising edge at 25 MHz. NEATH-VFB interface, section Board timing, therefore lets the tester change those inputs only from 2 ns to 10 ns after a rising edge, and mode ``shift`` sets the same input delays. The first falling-edge register takes a bit half a period after the tester applies it, and the first rising-edge register takes it half a period after the last falling-edge one. A chain that starts with falling-edge registers therefore delivers each bit at ``scan_out`` one shift earlier than its length, however many such registers it has. NEATH-VFB integration notes, section Scan, gives the count for each chain.
 
-The scan shift simulation loads every chain, checks its exact length, and unloads a distinct preset value from every register.
+The scan shift simulation (``make scan-shift``) shifts every chain of the placed netlist at once. It checks that every register of the netlist is a scan register in exactly one chain, that falling-edge registers sit only at the scan-in end, the state of every register after a load of random bits and after a load of their complement, and every bit unloaded at ``scan_out``.
 
 Budgets
 -------
@@ -505,48 +540,48 @@ Budgets
 
    * - item
      - budget
-     - state
+     - result
    * - cells
-     - about 31,000, with ``LANES`` (3 to 6) set from trial synthesis to come nearest
-     - to be set from trial synthesis
+     - about 31,000 (the specification's estimate), with ``LANES`` from 3 to 6
+     - 52,018 at four lanes (run record lanes), open in ``signoff/pending``
    * - starting utilization
      - 52%, with the outline from the formula above
-     - first outline 2350 x 2160 um
+     - 51.9% in the 2667.84 x 2162.16 um core (``make synth``), 53.2% placed (``make check-floorplan``)
    * - SRAM read, S2 to S3
      - 8.474 - 6.45 access - 0.30 OCV - 0.25 uncertainty - 0.30 setup = 1.17 ns for the ``A_DOUT`` wire and any lateness of the macro's clock against the read register's
-     - access from the kit's slow Liberty
+     - about 1.1 ns at placement with ideal clocks (run record place-wide)
    * - farthest bank to age register, S3 to S4
-     - 8.474 - 0.5 clock to output - 1.0 select - 0.25 uncertainty - 0.3 setup - 0.2 OCV = 6.2 ns for about 1.9 mm of repeated wire
-     - slack not yet measured
+     - 8.474 - 0.5 clock to output - 1.0 select - 0.25 uncertainty - 0.3 setup - 0.2 OCV = 6.2 ns for about 2.1 mm of repeated wire
+     - 4.80 ns of slack for ``e0`` at placement with ideal clocks (run record place-wide)
    * - bank address to lane input
      - 5 cycles for every bank
-     - by the latency simulation
+     - 5 cycles for each of the twelve banks on the RTL (``make latency``) and on the placed netlist (``make latency-netlist``)
    * - pass throughput
      - ``4 * ceil(128 / LANES)`` cycles, which is 172, 128, 104 and 88 for 3 to 6 lanes, against a line of at least 377 cycles
-     - the workload's line_cycles figure
+     - 128 cycles (testbench run ``workload``, ``FIGURE line_cycles 128``)
    * - detection port
      - 94 records in a 377-cycle line
      - derived above
    * - detection outputs
      - ``D`` between -5.9 ns and 3.7 ns
-     - sign-off timing
+     - 3.252 ns of setup slack at placement with the measured pad latency (run record place-wide). Sign-off timing follows the clock tree
    * - ``det_ready``
      - about 6 ns setup at the slow corner and 2 ns hold at the fast one, on the rising edge of ``clk_det``
-     - sign-off timing
+     - sign-off timing, not yet run
    * - ``spi_miso``
      - about 6.5 ns of the 20 ns
-     - sign-off timing
+     - sign-off timing, not yet run
    * - SPI read round trip
      - four SCK periods to spare at 20 MHz
-     - derived above
+     - derived above, and reads of a changing register pass in testbench run ``stalls``
    * - ingest queue
-     - 16 entries against 8 needed during the longest zero fill
+     - four line slots against two needed during the longest zero fill
      - derived below
    * - static IR drop
      - 36 mV per rail at 1.2 V, one level, no share to another
-     - estimate until the workload's power
+     - estimate, not yet measured
    * - scan chains
      - four, longest at most 10% longer than the shortest
-     - after stitching
+     - 2608, 2608, 2608 and 2605 registers (run record place-wide, ``make check-floorplan``)
 
-The ingest queue holds 16 entries, four lines. The longest zero fill is 255 lines, when a scan starts again right after window line 0. At two words a cycle it takes 255 x 4 / 2 = 510 cycles, or 4.32 us. The 40 MHz video brings at most 173 samples in that time, which start at most two window lines because a line is at least 128 samples. That is eight entries, half the queue. The wait for the old scan's last pass (128 cycles, about 43 samples) runs during the fill.
+The ingest queue holds four lines. The longest zero fill is 255 lines, when a scan starts again right after window line 0. At two words a cycle it takes 255 x 4 / 2 = 510 cycles, or 4.32 us. The 40 MHz video brings at most 173 samples in that time, which start at most two window lines because a line is at least 128 samples. That is two line slots, half the queue. The wait for the old scan's last pass (128 cycles, about 43 samples) runs during the fill.
