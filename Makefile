@@ -139,7 +139,9 @@ check-floorplan: $(PNR)/3_place.def $(FLOW_COMMON)
 # equivalence of the RTL and the netlist of the stage that ran last, scan_en held at 0 and the scan
 # outputs taken off both sides
 STAGES := 3_place 4_cts
-EQUIV_STAGE ?= $(or $(basename $(notdir $(firstword $(shell ls -t $(wildcard $(STAGES:%=$(PNR)/%.odb)) 2>/dev/null)))),3_place)
+# ls with no file lists the folder, so it is asked only when some stage database exists
+STAGE_DATABASES := $(wildcard $(STAGES:%=$(PNR)/%.odb))
+EQUIV_STAGE ?= $(or $(basename $(notdir $(firstword $(if $(STAGE_DATABASES),$(shell ls -t $(STAGE_DATABASES)))))),3_place)
 EQUIV_WALL_S ?= 600
 
 equiv: $(EQUIV)/equiv.ok
