@@ -153,3 +153,12 @@ A row is closed when the test or run in its last column passes on the present de
      - The ingest queue is four line slots whose pointers move once per line, and the words past a slot's written count read as zero. A line is accepted only into a free slot, so room is counted in whole lines and padding takes no write cycle.
      - Testbench runs ``short_lines`` (lines of 0 and 31 cells) and ``overload`` (lines dropped for want of a slot). A run of lines of 1 to 3 samples is not driven.
      - closed
+
+Changes after the plan
+----------------------
+
+Two changes made during the design were worked through in the same way, with the cases below. Neither gave a failing case, so neither adds a row.
+
+The lanes are not stacked north to south. The placer puts them two by two around the crossbar, because stacking them made the age bus span four bands and cost 1.4 ns (run record place-wide). The reduction takes the best lane per cell from all four lanes in one stage whatever their order, and its inputs meet timing at placement, so the order of the lanes on the die changes no result. Whether the centre strip routes without overflow is judged at global routing.
+
+The ingest queue holds four line slots of four words, and its pointers move once per line (row D7). A line shorter than four words commits its slot with the words that were written and the rest read as zero, a line cut by an ingest reset never commits, and a line that finds no free slot is dropped whole and counted. The history sees a slot only after its pointer has been synchronized, when its words no longer change. The queue holds four lines, as a queue of 16 words would, so the room for the longest zero fill (about 510 core cycles, under two lines of video at 40 MHz) is unchanged.
