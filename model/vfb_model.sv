@@ -218,8 +218,6 @@ package vfb_model;
         int scan_number;
 
         expected_record_t expected[$];
-        int records_of_tag [int];
-        int grid_error_passes;
 
         function new();
             for (int h = 0; h < GRID_SIZE; h++) grid[h] = 'x;
@@ -540,16 +538,6 @@ package vfb_model;
             return int'(slots[slot_of_age[age]][line][range_cell]);
         endfunction
 
-        function int score(int line, int range_cell, int hypothesis);
-            int total;
-            total = cell_of(0, line, range_cell);
-            for (int age = 1; age < AGES; age++) begin
-                total += cell_of(age, line - age_offset(age, entry_va(grid[hypothesis])),
-                                 range_cell - age_offset(age, entry_vr(grid[hypothesis])));
-            end
-            return total;
-        endfunction
-
         function void run_pass(int line, int tag);
             int count;
             int threshold;
@@ -569,7 +557,6 @@ package vfb_model;
             if (any_invalid) begin
                 grid_error = 1;
                 irq_status[IRQ_GRID_ERROR] = 1;
-                grid_error_passes = grid_error_passes + 1;
             end
             if (whole_scans < AGES - 1) return;
             threshold = int'(det_thresh);
@@ -604,33 +591,11 @@ package vfb_model;
                     record.line_tag = tag;
                     record.optional = lossy;
                     expected.push_back(record);
-                    if (records_of_tag.exists(tag)) records_of_tag[tag] += 1;
-                    else records_of_tag[tag] = 1;
                 end
             end
         endfunction
 
         // bench helpers
-        function int best_score(int line, int range_cell, output int best_hypothesis);
-            bit valid [GRID_SIZE];
-            int count;
-            int best;
-            count = hypothesis_count();
-            member_validity(count, valid);
-            best = -1;
-            best_hypothesis = -1;
-            for (int h = 0; h < count; h++) begin
-                int total;
-                if (!valid[h]) continue;
-                total = score(line, range_cell, h);
-                if (total > best) begin
-                    best = total;
-                    best_hypothesis = h;
-                end
-            end
-            return best;
-        endfunction
-
         function int required_count();
             int count;
             count = 0;

@@ -65,8 +65,8 @@ package vfb_bench_pkg;
     class scene;
         target targets[$];
         int noise_percent;
-        int blank_scans [int];
         int blank_lines [int];
+        int sweep_line = -1;
 
         function new(int noise_percent = 0);
             this.noise_percent = noise_percent;
@@ -86,7 +86,7 @@ package vfb_bench_pkg;
 
         function void levels(int scan, int line, output byte unsigned level [WINDOW_CELLS]);
             for (int r = 0; r < WINDOW_CELLS; r++) level[r] = 0;
-            if (blank_scans.exists(scan) || blank_lines.exists(scan * 1024 + line)) return;
+            if (blank_lines.exists(scan * 1024 + line)) return;
             if (noise_percent > 0) begin
                 for (int r = 0; r < WINDOW_CELLS; r++) begin
                     if (rng.chance(noise_percent)) level[r] = byte'(rng.range(1, 2));
@@ -144,10 +144,13 @@ package vfb_bench_pkg;
         int records = 0;
         int skipped = 0;
         realtime record_times[$];
+        realtime record_shown[$];
+        int record_tags[$];
+        logic [31:0] record_words[$];
         realtime segment_first [int];
         realtime last_record_time = 0.0;
 
-        function void take_record(logic [31:0] word, realtime now);
+        function void take_record(logic [31:0] word, realtime shown, realtime now);
             expected_record_t head;
             records++;
             model.records_taken++;
@@ -176,6 +179,9 @@ package vfb_bench_pkg;
                 void'(model.expected.pop_front());
             end
             void'(model.expected.pop_front());
+            record_shown.push_back(shown);
+            record_tags.push_back(head.line_tag);
+            record_words.push_back(word);
             if (harden_on_match) begin
                 harden_on_match = 0;
                 foreach (model.expected[i]) model.expected[i].optional = 0;
@@ -194,6 +200,30 @@ package vfb_bench_pkg;
                 count--;
             end
             return count;
+        endfunction
+
+        // Segment 3 of a pass starts only once the records of segments 0 and 1 are queued. At most 10 records
+        // fit in the chip, so all but 10 of them were taken by then, and the first group came before the
+        // first record was shown.
+        function int held_pass_floor(int tag);
+            int first;
+            int early;
+            int seen;
+            first = -1;
+            early = 0;
+            foreach (record_tags[i]) begin
+                if (record_tags[i] != tag) continue;
+                if (first < 0) first = i;
+                if (int'(record_words[i][23:17]) < 64) early++;
+            end
+            if (first < 0 || early <= 10) return 0;
+            seen = 0;
+            foreach (record_tags[i]) begin
+                if (record_tags[i] != tag) continue;
+                if (seen == early - 11) return int'($floor((record_times[i] - record_shown[first]) / clk_period_ns)) - 2;
+                seen++;
+            end
+            return 0;
         endfunction
 
         // a record that closely follows another was queued behind it

@@ -18,6 +18,8 @@ module vfb_det_sink (
     realtime last_change = -1000.0;
     bit period_armed = 0;
     logic [15:0] first_half;
+    realtime first_shown;
+    realtime beat_shown = 0.0;
     bit have_first = 0;
     logic prev_valid = 1'b0;
     logic prev_ready = 1'b0;
@@ -73,6 +75,7 @@ module vfb_det_sink (
                     fail("a beat changed or was withdrawn before the host took it");
                 end
             end
+            if (det_valid && !(prev_valid && !prev_ready)) beat_shown = now;
             if (sink.drop_partial) begin
                 have_first = 0;
                 sink.drop_partial = 0;
@@ -91,6 +94,7 @@ module vfb_det_sink (
         if (!last) begin
             if (have_first && !sink.relax) fail("two first beats without a second beat between them");
             first_half = data;
+            first_shown = beat_shown;
             have_first = 1;
         end else begin
             if (!have_first) begin
@@ -98,7 +102,7 @@ module vfb_det_sink (
                 return;
             end
             have_first = 0;
-            sink.take_record({first_half, data}, now);
+            sink.take_record({first_half, data}, first_shown, now);
         end
     endfunction
 

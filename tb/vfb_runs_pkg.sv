@@ -218,6 +218,7 @@ package vfb_runs;
         logic [15:0] workload_entries[$];
         bit reads_done;
         int counter_reads;
+        int held_tag;
 
         // settings of the scan being sent
         int scan_az;
@@ -422,12 +423,56 @@ package vfb_runs;
             content.levels(scan, line, level);
             for (int i = 0; i < scan_rg; i++) samples.push_back(byte'(rng.next()));
             for (int r = 0; r < cells; r++) samples.push_back(amplitude(int'(level[r]), scan_t1, scan_t2, scan_t3));
+            if (content.sweep_line == line) begin
+                byte unsigned values[$];
+                sweep_samples(values);
+                for (int r = 0; r < cells && r < values.size(); r++) samples[scan_rg + r] = values[r];
+            end
             if (cells == WINDOW_CELLS) begin
                 int tail;
                 tail = rng.range(0, 3);
                 for (int i = 0; i < tail; i++) samples.push_back(byte'(rng.next()));
             end
             if (samples.size() == 0) samples.push_back(8'h00);
+        endfunction
+
+        // Take the nearest samples on each side of every threshold that differ from it in a given bit. With odd
+        // thresholds this moves a sample across a threshold for every vid_data bit stuck at either value.
+        function void sweep_samples(ref byte unsigned values[$]);
+            int thresholds [3];
+            thresholds = '{scan_t1, scan_t2, scan_t3};
+            values.delete();
+            foreach (thresholds[i]) begin
+                for (int b = 0; b < 8; b++) begin
+                    for (int x = thresholds[i] - 1; x >= 0 && x >= thresholds[i] - (1 << b); x--) begin
+                        if (!x[b]) begin
+                            values.push_back(byte'(x));
+                            break;
+                        end
+                    end
+                    for (int x = thresholds[i]; x < 256 && x < thresholds[i] + (1 << b); x++) begin
+                        if (x[b]) begin
+                            values.push_back(byte'(x));
+                            break;
+                        end
+                    end
+                end
+            end
+
+            // every bit must decide some sample
+            for (int b = 0; b < 8; b++) begin
+                for (int stuck = 0; stuck < 2; stuck++) begin
+                    bit decides;
+                    decides = 0;
+                    foreach (values[i]) begin
+                        int faulty;
+                        faulty = stuck ? (int'(values[i]) | (1 << b)) : (int'(values[i]) & ~(1 << b));
+                        if (quantize(int'(values[i]), scan_t1, scan_t2, scan_t3)
+                            != quantize(faulty, scan_t1, scan_t2, scan_t3)) decides = 1;
+                    end
+                    if (!decides) fail($sformatf("bench case: no sweep sample shows vid_data[%0d] stuck at %0d", b, stuck));
+                end
+            end
         endfunction
 
         function void filler_samples(int length, ref byte unsigned samples[$]);
@@ -637,6 +682,7 @@ package vfb_runs;
             #2000.0;
             sink.ready_mode = READY_LOW;
             send_window_line(content, scan, line);
+            held_tag = model.line_tag;
             video.idle(4);
             #4000.0;
             model.engine_busy = 1;
@@ -1031,6 +1077,62 @@ package vfb_runs;
             drain();
             check_pass_cycles(0, cycles);
             check_counters();
+            idle_lane_cases(13);
+        endtask
+
+        // A target on an idle entry must not reach the full score through a member, or a lane taken as a
+        // member by mistake would not show.
+        function void check_idle_target(target item);
+            foreach (model.expected[i]) begin
+                logic [31:0] word;
+                word = model.expected[i].word;
+                if (model.expected[i].line_tag != model.line_tag || int'(word[23:17]) != item.range_cell) continue;
+                if (int'(word[9:5]) == MAX_SCORE) fail("bench case: the target on an idle lane scores through a member");
+            end
+        endfunction
+
+        task send_idle_scan(input scene content, input int scan, input int lines);
+            start_scan_lines();
+            for (int line = 0; line < lines; line++) begin
+                send_window_line(content, scan, line);
+                verify_anchors(content, scan, line);
+                foreach (content.targets[i]) begin
+                    target item;
+                    item = content.targets[i];
+                    if (!item.scores_own && item.anchor_scan == scan && item.line == line) check_idle_target(item);
+                end
+            end
+        endtask
+
+        // Entries 36 to 38 form a valid group and entry 39 lies far from them, and the count leaves one to three
+        // of them idle. A target on the first idle entry of 37 and 38 sits in the same scan as the target on
+        // the last member.
+        task idle_lane_cases(input int first_scan);
+            scene content;
+            int lines;
+            lines = 4;
+            set_run(0);
+            #2000.0;
+            write_reg(REG_GRID_INDEX, 16'd36);
+            for (int m = 0; m < LANES - 1; m++) write_reg(REG_GRID_DATA, make_entry(0, 40 + m));
+            write_reg(REG_GRID_DATA, make_entry(0, -100));
+            write_reg(REG_IRQ_STATUS, 16'(1 << IRQ_GRID_ERROR));
+            content = new(0);
+            for (int m = 0; m < LANES - 1; m++) begin
+                content.add(36 + m, make_entry(0, 40 + m), m, 100 + m, first_scan + 5 + m);
+                if (m > 0) content.add(36 + m, make_entry(0, 40 + m), m, 60 + m, first_scan + 4 + m, 0);
+            end
+            change_grid_count(37);
+            for (int scan = first_scan; scan < first_scan + 6; scan++) send_idle_scan(content, scan, lines);
+
+            // two and three members
+            for (int count = 38; count < 40; count++) begin
+                change_grid_count(count);
+                send_idle_scan(content, first_scan + count - 32, lines);
+            end
+            drain();
+            check_reg(REG_IRQ_STATUS);
+            check_irq_pin();
         endtask
 
         // line of a given cell count
@@ -1120,10 +1222,14 @@ package vfb_runs;
             scene content;
             int lines;
             int cycles;
+            int held_cycles;
             lines = 6;
             time_limit = 6.0e6;
             base_setup(0, 32);
+            write_reg(REG_THRESH_LO, 16'h8B35);
+            write_reg(REG_THRESH_HI, 16'h00C9);
             content = new(35);
+            content.sweep_line = 1;
             random_targets(content, workload_entries, 10, 5, 6, lines);
             for (int scan = 0; scan < 5; scan++) send_scan(content, scan, 4);
             sink.low_min = 20;
@@ -1159,6 +1265,17 @@ package vfb_runs;
             check_counters();
             check_pass_cycles(0, cycles);
             note($sformatf("longest pass %0d cycles", cycles));
+
+            // held pass counts its stall
+            held_cycles = sink.held_pass_floor(held_tag);
+            note($sformatf("held pass at least %0d cycles by the detection port", held_cycles));
+            if (held_cycles <= GRID_SIZE) begin
+                fail($sformatf("bench case: the held pass is only known to last %0d cycles", held_cycles));
+            end
+            if (cycles < held_cycles) begin
+                fail($sformatf("PASS_CYCLES reads %0d after a pass that the host held up for at least %0d cycles",
+                               cycles, held_cycles));
+            end
 
             // exact pass after a clear
             write_reg(REG_PASS_CYCLES, 16'h0000);
