@@ -23,6 +23,8 @@ CORE_RTL := $(filter-out %/$(TOP).sv,$(RTL))
 SRAM_LIBERTY_DIR := $(BUILD)/lib
 SRAM_LIBERTY := $(SRAM_LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 SRAM_FAST_LIBERTY := $(SRAM_LIBERTY_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+SRAM_TREE_LIBERTY_DIR := $(SRAM_LIBERTY_DIR)/tree
+SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%,$(SRAM_LIBERTY) $(SRAM_FAST_LIBERTY))
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
@@ -39,11 +41,15 @@ define run
 $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
 
-# the SRAM views give the read data a load limit of 6.4e-14 pF, which no wire meets; a run-time copy
-# states it in the library's unit (0.064 pF, the end of the output tables)
-$(SRAM_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+# run-time copies of the SRAM views with the read data load limit restated, and for the clock tree also with
+# an insertion delay on A_CLK, which synthesis and placement must not see
+$(SRAM_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib flow/sram_liberty.tcl
 	@mkdir -p $(@D)
-	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+	tclsh flow/sram_liberty.tcl $< $@
+
+$(SRAM_TREE_LIBERTY_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib flow/sram_liberty.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	tclsh flow/sram_liberty.tcl $< $@ tree
 
 # synthesis
 synth: $(SYNTH)/$(TOP).v $(SYNTH)/units.txt
@@ -110,12 +116,12 @@ $(PNR)/constraints.ok: $(PNR)/constraints.sha256
 # clock trees and timing repair at both corners of both modes
 cts: $(PNR)/4_cts.odb
 
-$(PNR)/4_cts.sha256: $(PNR)/3_place.odb $(MODE_SDC) flow/cts.tcl $(FLOW_COMMON) FORCE
+$(PNR)/4_cts.sha256: $(PNR)/3_place.odb $(MODE_SDC) flow/cts.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
 	$(call stamp,$(THREADS))
 
 $(PNR)/4_cts.odb: $(PNR)/4_cts.sha256
-	$(call run,DATABASE=$(PNR)/3_place.odb MODE_SDC="$(MODE_SDC)" REPORTS=$(PNR)/reports RESULT=$@ \
-	    $(LAYOUT) flow/cts.tcl,$(PNR)/4_cts.log)
+	$(call run,DATABASE=$(PNR)/3_place.odb MODE_SDC="$(MODE_SDC)" SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) \
+	    REPORTS=$(PNR)/reports RESULT=$@ $(LAYOUT) flow/cts.tcl,$(PNR)/4_cts.log)
 
 # views of the placed design
 def: $(PNR)/3_place.def

@@ -20,3 +20,555 @@ proc pad_instance {name} {
 proc microns {value} {
     return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
+
+# whether the reset pin is driven by logic, through buffers and inverters, rather than by a tie cell
+proc has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_inv_* $master] && ![string match sg13g2_buf_* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# registers that stay at their reset value in functional mode while the chip idles after reset. Every register
+# resets to 0, so the set starts with all that have a reset, outputs at 0, and loses each register whose data
+# input can then be other than 0, evaluated in three values from the cells' Liberty functions. Registers
+# without a reset, macro outputs and inputs not in idle_inputs are unknown.
+proc static_after_reset {} {
+    set block [ord::get_db_block]
+    set ::cell_functions {}
+    set ::net_values {}
+    set ::static_registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [has_reset $inst]} {
+            dict set ::static_registers $inst 1
+        }
+    }
+
+    # registers whose data input is not 0 leave the set, and their outputs go unknown
+    set pending {}
+    dict for {inst _} $::static_registers {
+        if {[net_value [[$inst findITerm D] getNet]] ne "0"} {
+            lappend pending $inst
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending inst]
+        if {![dict exists $::static_registers $inst]} continue
+        dict unset ::static_registers $inst
+        set changed [list [[$inst findITerm Q] getNet]]
+        dict set ::net_values [lindex $changed 0] X
+        while {[llength $changed]} {
+            set changed [lassign $changed net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[$load findITerm SCD] ne "NULL"} {
+                    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $::static_registers $load]} {
+                        lappend pending $load
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {![$output isOutputSignal]} continue
+                    set output_net [$output getNet]
+                    if {$output_net eq "NULL" || ![dict exists $::net_values $output_net]} continue
+                    if {[dict get $::net_values $output_net] eq "X"} continue
+                    if {[pin_value $load [[$output getMTerm] getName]] eq "X"} {
+                        dict set ::net_values $output_net X
+                        lappend changed $output_net
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $::static_registers]
+}
+
+proc net_value {net} {
+    if {$net eq "NULL"} {
+        return X
+    }
+    if {[dict exists $::net_values $net]} {
+        return [dict get $::net_values $net]
+    }
+    dict set ::net_values $net X
+    set value X
+    foreach port [$net getBTerms] {
+        if {[dict exists $::idle_inputs [$port getName]]} {
+            set value [dict get $::idle_inputs [$port getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[$driver findITerm SCD] ne "NULL"} {
+            set value [expr {[dict exists $::static_registers $driver] ? 0 : "X"}]
+            break
+        }
+        if {[[$driver getMaster] isBlock]} break
+        set pin [[$iterm getMTerm] getName]
+        if {[cell_function [[$driver getMaster] getName] $pin] ne ""} {
+            set value [pin_value $driver $pin]
+            break
+        }
+    }
+    dict set ::net_values $net $value
+    return $value
+}
+
+# the Liberty function of an output as a Tcl expression and the inputs that it names
+proc cell_function {master pin} {
+    if {![dict exists $::cell_functions $master/$pin]} {
+        set function ""
+        set names {}
+        set lib_pin [lindex [get_lib_pins -quiet */$master/$pin] 0]
+        if {$lib_pin ne "" && [get_property $lib_pin direction] in {output tristate}} {
+            set function [$lib_pin function]
+        }
+        if {$function ne ""} {
+            set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+            set function [string map {* && + ||} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$v(&)}]]
+        }
+        dict set ::cell_functions $master/$pin [list $function $names]
+    }
+    return [lindex [dict get $::cell_functions $master/$pin] 0]
+}
+
+# three-valued output of a cell: every way of setting its unknown inputs must give the same value
+proc pin_value {inst pin} {
+    set master [[$inst getMaster] getName]
+    set function [cell_function $master $pin]
+    if {$function eq ""} {
+        return X
+    }
+    set unknown {}
+    foreach name [lindex [dict get $::cell_functions $master/$pin] 1] {
+        set v($name) [net_value [[$inst findITerm $name] getNet]]
+        if {$v($name) eq "X"} {
+            lappend unknown $name
+        }
+    }
+    set results {}
+    for {set combination 0} {$combination < (1 << [llength $unknown])} {incr combination} {
+        set bit 0
+        foreach name $unknown {
+            set v($name) [expr {($combination >> $bit) & 1}]
+            incr bit
+        }
+        dict set results [expr $function] 1
+        if {[dict size $results] > 1} {
+            return X
+        }
+    }
+    return [expr {[dict keys $results] ? 1 : 0}]
+}
+
+# each SDC file is a mode named after it, timed at the slow and the fast corner; the scenes are MODE_slow and
+# MODE_fast, and the first file's slow scene is the scene of later commands
+proc read_timing_scenes {sdc_files} {
+    foreach file $::fast_liberty {
+        read_liberty $file
+    }
+    set modes {}
+    foreach file $sdc_files {
+        set mode [file rootname [file tail $file]]
+        read_sdc -mode $mode $file
+        lappend modes $mode
+    }
+    foreach mode $modes {
+        define_scene ${mode}_slow -mode $mode -liberty $::slow_liberty
+        define_scene ${mode}_fast -mode $mode -liberty $::fast_liberty
+    }
+    set_mode [lindex $modes 0]
+    return $modes
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# nets of the clock path above a pin, nearest first, as far as buffers and inverters reach
+proc clock_ancestors {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nets
+}
+
+proc net_arrival {net} {
+    set driver [net_driver $net]
+    return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+
+# moves a clock pin onto the net above it, among the tree's nets with room for one more load, whose arrival
+# is nearest the target; returns the change in ns. The net of the clock pad is left out, as its wire is long.
+proc retap_clock_pin {iterm target} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set before [get_property [get_pins $name] arrival_max_rise]
+    set best [$iterm getNet]
+    foreach net [lrange [clock_ancestors $iterm] 1 end] {
+        if {[llength [$net getITerms]] > $::clock_cluster_size} continue
+        if {![regexp {^sg13g2_(buf|inv)_} [[[[net_driver $net] getInst] getMaster] getName]]} continue
+        if {abs([net_arrival $net] - $target) < abs([net_arrival $best] - $target)} {
+            set best $net
+        }
+    }
+    if {$best ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $best
+        estimate_parasitics -placement
+    }
+    return [expr {[get_property [get_pins $name] arrival_max_rise] - $before}]
+}
+
+# clock latency at a register pin, from the clock edge at time zero whichever edge the register takes
+proc pin_latency {pin} {
+    return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc median_latency {pins} {
+    set latencies [lsort -real [lmap pin $pins {pin_latency $pin}]]
+    return [lindex $latencies [expr {[llength $latencies] / 2}]]
+}
+
+# clock buffers join no region, and the rows beside the SRAM columns belong to the bank regions, so the
+# tree builder leaves the leaves of bank registers far off: a clock buffer whose loads all lie in one region
+# joins it
+proc adopt_clock_buffers {} {
+    set adopted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed]} continue
+        set output [lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        set regions {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set region [[$iterm getInst] getRegion]
+            lappend regions [expr {$region eq "NULL" ? "none" : [$region getName]}]
+        }
+        set regions [lsort -unique $regions]
+        if {[llength $regions] == 1 && $regions ne "none"} {
+            [[ord::get_db_block] findRegion $regions] addInst $inst
+            incr adopted
+        }
+    }
+    puts "clock buffers moved into their loads' regions: $adopted"
+}
+
+# the register ahead of a generated clock's source cell, through buffers, and the cell on its output that
+# leads to the clock
+proc clock_divider {clock} {
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set cell [[ord::get_db_block] findInst [file dirname $source]]
+    foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set nets [clock_ancestors $iterm]
+        set driver [net_driver [lindex $nets end]]
+        if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} {
+            return [list [$driver getInst] [expr {[llength $nets] > 1 ? [[net_driver [lindex $nets end-1]] getInst] : $cell}]]
+        }
+    }
+    error "no divider register drives [$cell getName]"
+}
+
+# the divided clock's registers are aligned with those of its master by tapping the divider, the register
+# ahead of the divided clock's source cell, higher up the master's tree
+proc align_divided_clock {divided master} {
+    lassign [clock_divider $divided] divider clock_load
+    set offset [expr {[median_latency [all_registers -clock $divided -clock_pins]] - [median_latency [all_registers -clock $master -clock_pins]]}]
+    set target [expr {[get_property [get_pins [$divider getName]/CLK] arrival_max_rise] - $offset}]
+    set change [retap_clock_pin [$divider findITerm CLK] $target]
+    puts [format "%s: registers %.3f ns after those of %s, divider %s moved by %+.3f ns" \
+        $divided $offset $master [$divider getName] $change]
+
+    # the divider's other loads get a net of their own, which hold repair can pad, as it leaves clock nets alone
+    set data_loads {}
+    foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $clock_load} {
+            lappend data_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    insert_buffer -buffer_cell $::clock_divider_buffer -load_pins $data_loads -buffer_name divider_data -net_name divider_data
+}
+
+# clock arrival at each SRAM against the earliest of its read-data registers, which must not come first
+proc report_sram_clocks {file} {
+    set out [open $file w]
+    set late 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set bank [join [lrange [split $name .] 0 end-2] .]
+        set macro_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+        set register_arrival inf
+        foreach pin [get_pins $bank.read_data*/CLK] {
+            set register_arrival [expr {min($register_arrival, [get_property $pin arrival_max_rise])}]
+        }
+        set lead [expr {$register_arrival - $macro_arrival}]
+        puts $out [format "%-40s macro %.3f ns, read registers from %.3f ns, lead %+.3f ns" $bank $macro_arrival $register_arrival $lead]
+        if {$lead < 0} {
+            incr late
+        }
+    }
+    close $out
+    puts "SRAMs clocked after their read registers: $late"
+    return $late
+}
+
+# takes out the buffers and inverter pairs below a net, so that repair can build the tree anew
+proc remove_buffer_tree {root} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set cells {}
+    set pending [list $root 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending net parity]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend pending [[$inst findITerm X] getNet] $parity
+                lappend cells $inst
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$parity}]
+                lappend cells $inst
+            } elseif {$parity} {
+                error "[$inst getName] takes [$root getName] inverted"
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach inst $cells {
+        set output [lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    puts "[$root getName]: [llength $cells] buffers removed, [llength $sinks] loads"
+}
+
+# a balanced tree of buffers from a net to its loads: the loads are split by halves along the wider side of
+# their spread into groups of at most max_fanout, each group gets a buffer at its centre, and so on up
+proc build_buffer_tree {root master max_fanout} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set loads [lmap iterm [$root getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $max_fanout} {
+        set points [lmap iterm $loads {concat $iterm [iterm_center $iterm]}]
+        set next {}
+        foreach group [split_points $points [expr {int(ceil([llength $points] / double($max_fanout)))}]] {
+            set x 0
+            set y 0
+            foreach point $group {
+                incr x [lindex $point 1]
+                incr y [lindex $point 2]
+            }
+            set name [$root getName]_tree_${level}_$buffers
+            set inst [odb::dbInst_create $block $buffer_master $name]
+            set net [odb::dbNet_create $block $name]
+            $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm X] connect $net
+            foreach point $group {
+                [lindex $point 0] disconnect
+                [lindex $point 0] connect $net
+            }
+            lappend next [$inst findITerm A]
+            incr buffers
+        }
+        set loads $next
+        incr level
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    puts "[$root getName]: tree of $buffers buffers in $level levels"
+}
+
+proc iterm_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# points {item x y} in groups, split in halves along the wider side
+proc split_points {points groups} {
+    if {$groups <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set first_groups [expr {$groups / 2}]
+    set count [expr {int(round([llength $points] * double($first_groups) / $groups))}]
+    return [concat [split_points [lrange $sorted 0 [expr {$count - 1}]] $first_groups] \
+        [split_points [lrange $sorted $count end] [expr {$groups - $first_groups}]]]
+}
+
+# levels, buffers and largest fanout of a buffer tree
+proc report_buffer_tree {net} {
+    set level 0
+    set buffers 0
+    set sinks 0
+    set widest 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        incr level
+        set next {}
+        foreach net $nets {
+            set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+            set widest [expr {max($widest, [llength $loads])}]
+            foreach iterm $loads {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                    incr buffers
+                    lappend next [[[$iterm getInst] findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                } else {
+                    incr sinks
+                }
+            }
+        }
+        set nets $next
+    }
+    puts "[$net getName] tree: $sinks sinks, $buffers buffers, $level levels, fanout at most $widest"
+    return $widest
+}
+
+# worst slack and total negative slack of one scene, in ns
+proc scene_slack {scene delay} {
+    set worst inf
+    set total 0.0
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max 0] {
+        set slack [expr {[$path slack] * 1e9}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+    }
+    if {$worst == inf} {
+        set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
+        set worst [expr {$path eq "" ? inf : [$path slack] * 1e9}]
+    }
+    return [list $worst $total]
+}
+
+# latency at the registers of a clock in one scene, from its own edge, leaving out macros and dividers:
+# {earliest latest median-of-means spread-of-means largest-slew earliest-pin latest-pin}
+proc clock_latency_summary {scene clock} {
+    set fall_time [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+    set dividers {}
+    foreach generated [all_clocks] {
+        if {[get_property $generated is_generated] && ![catch {clock_divider [get_name $generated]} found]} {
+            lappend dividers [[lindex $found 0] getName]
+        }
+    }
+    set early inf
+    set late -inf
+    set means {}
+    set slew 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [$pin instance]
+        if {[[[ord::get_db] findMaster [get_property $cell ref_name]] isBlock]} continue
+        if {[get_full_name $cell] in $dividers} continue
+        with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+        if {![regexp "\\($clock (\\^|v)\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> edge min max]} continue
+        if {$edge eq "v"} {
+            set min [expr {$min - $fall_time}]
+            set max [expr {$max - $fall_time}]
+        }
+        if {$min < $early} {
+            set early $min
+            set earliest [get_full_name $pin]
+        }
+        if {$max > $late} {
+            set late $max
+            set latest [get_full_name $pin]
+        }
+        lappend means [expr {($min + $max) / 2}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    if {![llength $means]} {
+        return {}
+    }
+    set means [lsort -real $means]
+    return [list $early $late [lindex $means [expr {[llength $means] / 2}]] [expr {[lindex $means end] - [lindex $means 0]}] \
+        $slew $earliest $latest]
+}
+
+# worst slack, total negative slack, skew and latency of every scene
+proc report_stage_timing {stage modes reports} {
+    set table [open $reports/${stage}_timing.txt w]
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            set scene ${mode}_$corner
+            report_checks -scenes $scene -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+                > $reports/${stage}_setup_$scene.rpt
+            report_checks -scenes $scene -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 \
+                > $reports/${stage}_hold_$scene.rpt
+            report_clock_skew -scenes $scene -digits 3 > $reports/${stage}_skew_$scene.rpt
+            report_clock_skew -hold -scenes $scene -digits 3 >> $reports/${stage}_skew_$scene.rpt
+            report_clock_latency -scenes $scene -digits 3 > $reports/${stage}_latency_$scene.rpt
+            lassign [scene_slack $scene max] setup setup_total
+            lassign [scene_slack $scene min] hold hold_total
+            set line [format "%-12s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" $scene $setup $setup_total $hold $hold_total]
+            puts $line
+            puts $table $line
+            set_mode $mode
+            foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+                set summary [clock_latency_summary $scene $clock]
+                if {![llength $summary]} continue
+                set line [format "%-12s %-12s latency %6.3f to %6.3f ns, median %6.3f, spread of means %6.3f, clock slew %5.3f (%s, %s)" \
+                    $scene $clock {*}$summary]
+                puts $line
+                puts $table $line
+            }
+        }
+    }
+    close $table
+    set_mode [lindex $modes 0]
+    report_design_area
+}

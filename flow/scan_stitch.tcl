@@ -115,6 +115,10 @@ foreach root [lsort [dict keys $roots]] {
 
 # the main clock's registers fill the chains to equal length, in stripes from west to east, so that each
 # chain starts and ends at the south edge by the scan pads
+set static {}
+foreach inst [static_after_reset] {
+    dict set static $inst 1
+}
 set main_flops [lsort -integer -index 1 [lsearch -all -inline -index 3 -exact $flops $main_root]]
 set chains {}
 set first 0
@@ -123,13 +127,29 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set stripe [lrange $main_flops $first [expr {$first + $count - 1}]]
     incr first $count
 
-    # falling-edge registers lead the chain, and a synchronizer's first stage never ends it
+    # falling-edge registers lead the chain. It ends on the main clock's rising-edge register nearest the walk's
+    # end that stays at its reset value when idle and is no synchronizer's first stage, so that scan_out is
+    # known and quiet in functional mode.
     lassign [by_edge [walk $stripe]] falling rising
     set ordered [concat $falling [lindex $heads $chain] $rising]
-    for {set index [expr {[llength $ordered] - 1}]} {$index > 0} {incr index -1} {
-        if {![string match $synchronizer_first_stage [[lindex $ordered $index] getName]]} break
+    lassign [center [lindex $ordered end]] end_x end_y
+    set best -1
+    set best_distance inf
+    for {set index 0} {$index < [llength $ordered]} {incr index} {
+        set inst [lindex $ordered $index]
+        if {![dict exists $static $inst] || [clock_root $inst] ne [list $main_root 0]} continue
+        if {[string match $synchronizer_first_stage [$inst getName]]} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
     }
-    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+    if {$best < 0} {
+        error "chain $chain has no register that stays at its reset value"
+    }
+    set ordered [concat [lreplace $ordered $best $best] [list [lindex $ordered $best]]]
     lappend chains $ordered
 }
 

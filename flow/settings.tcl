@@ -103,8 +103,28 @@ set scan_flop_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set synchronizer_first_stage {*stage1*}
+# inputs of the idle chip after reset, against which each chain's last register must stay static
+set idle_inputs {rst_n 1 test_mode 0 scan_en 0 spi_cs_n 1 vid_valid 0 vid_sol 0 vid_sos 0}
 set scan_lane_width 60.0
 
 # netlists
 # cells with no function, left out of the written netlists
 set physical_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*}
+
+# clock trees
+# the kit's fanout limit of 8 binds clock nets too
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_max_skew 0.15
+# insertion delay given to the SRAM clock pins in their run-time Liberty, so that each macro is clocked this
+# much before its registers, which covers most of its input hold time (0.85 ns at the slow corner)
+set sram_clock_lead 0.7
+set clock_divider_buffer sg13g2_buf_2
+
+set scan_enable_buffer sg13g2_buf_4
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.08

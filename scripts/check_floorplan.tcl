@@ -153,18 +153,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan chains from each scan_in pad to its scan_out pad, through any buffers that repair added
+# scan chains from each scan_in pad to its scan_out pad, through any buffers, delay cells and inverter pairs that
+# repair added
 proc loads_through_buffers {net} {
     set loads {}
-    set pending [list $net]
+    set pending [list $net 0]
     while {[llength $pending]} {
-        set pending [lassign $pending net]
+        set pending [lassign $pending net inverted]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm X] getNet]
-            } else {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {!$inverted} {
                 lappend loads $iterm
             }
         }
@@ -187,6 +191,10 @@ if {[dict size $scan_cells]} {
     fail "[dict size $scan_cells] registers have their scan enable off scan_en, such as [lindex [dict keys $scan_cells] 0]"
 }
 
+set static {}
+foreach inst [static_after_reset] {
+    dict set static $inst 1
+}
 set on_chain {}
 set lengths {}
 if {$scan_chain_count != $target_chains} {
@@ -219,6 +227,8 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         fail "chain $chain stops after $length registers short of scan_out\[$chain\]"
     } elseif {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
+    } elseif {$last ne "" && ![dict exists $static $last]} {
+        fail "chain $chain ends on [$last getName], which does not stay at its reset value"
     }
     lappend lengths $length
 }

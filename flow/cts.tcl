@@ -1,0 +1,61 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+source $flow_dir/procs.tcl
+
+set_thread_count $::env(THREADS)
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# the trees are built for the functional mode; shift mode joins for the repairs
+set sdc_files $::env(MODE_SDC)
+read_sdc [lindex $sdc_files 0]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# scan enable tree, balanced, in place of the chains of buffers that placement left
+set scan_enable [[[pad_instance scan_en] findITerm p2c] getNet]
+remove_buffer_tree $scan_enable
+build_buffer_tree $scan_enable $scan_enable_buffer $clock_cluster_size
+detailed_placement
+
+# clock trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew
+adopt_clock_buffers
+detailed_placement
+estimate_parasitics -placement
+
+# the tree builder leaves the divided clock behind its master
+align_divided_clock clk_det clk_core
+
+# port budgets follow the tree, so the constraints are read again with the tree in place
+set ::clock_tree_built 1
+set modes [read_timing_scenes $sdc_files]
+foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+estimate_parasitics -placement
+
+# repair at both corners of both modes, then legalize
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+report_buffer_tree [[[pad_instance scan_en] findITerm p2c] getNet]
+
+estimate_parasitics -placement
+report_stage_timing cts $modes $reports
+if {[report_sram_clocks $reports/cts_sram_clocks.txt]} {
+    error "an SRAM is clocked after its read registers"
+}
+write_db $::env(RESULT)
