@@ -62,16 +62,19 @@ input_ns = [0.0, 0.0]
 name = "irq"
 modes = ["func"]
 output_ns = [0.0, 0.0]
+against = "mean"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [2.0, 2.0]
+against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.0]
+against = "mean"
 
 # the tester drives and strobes every pin alike at 25 MHz
 [[timing.port]]
