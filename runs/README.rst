@@ -46,3 +46,13 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - \-
      - 0.90 mm2 synthesized, 53.2% placed utilization
      - `place-wide <place-wide.rst>`__
+   * - cts
+     - eb92fec + func constraint change
+     - clock trees, setup and hold repair, both modes, slow and fast
+     - +0.466 (func slow)
+     - 0.000
+     - +0.080 (fast)
+     - \-
+     - \-
+     - 1.200 mm2
+     - `cts <cts.rst>`__
