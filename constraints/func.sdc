@@ -50,14 +50,15 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # interrupt and scan pins
 # the host samples irq asynchronously and the scan pins carry nothing in operation, so their
-# budgets count from the core clock's mean arrival at the registers, not from the clk pin
+# budgets count from the core clock's mean arrival at the registers, not from the clk pin, and keep
+# 1 ns for the board
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
-set_output_delay {*}$core_outside -max 0.0 [get_ports irq]
+set_output_delay {*}$core_outside -max 1.0 [get_ports irq]
 set_output_delay {*}$core_outside -min 0.0 [get_ports irq]
 set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 2.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # reset

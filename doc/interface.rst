@@ -169,7 +169,7 @@ All figures are at the pins.
      - driven and strobed like ``scan_in`` and ``scan_out``; ``rst_n`` changes only while ``clk`` is stopped
    * - ``irq``
      - ``clk`` rising
-     - a level that the host samples asynchronously; it is timed to reach the pin within one ``clk`` period of the core clock's arrival at the registers, so that its delay is bounded
+     - a level that the host samples asynchronously; it is timed to reach the pin 1 ns before the end of the ``clk`` period that follows the core clock's arrival at the registers, so that its delay is bounded
 
 Video ingest
 ------------

@@ -61,7 +61,7 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = "irq"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 against = "mean"
 
 [[timing.port]]
@@ -73,7 +73,7 @@ against = "mean"
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 1.0]
 against = "mean"
 
 # the tester drives and strobes every pin alike at 25 MHz
