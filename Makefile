@@ -28,7 +28,7 @@ SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place cts def netlist picture check-floorplan equiv clean FORCE
+.PHONY: synth lanes floorplan place cts global-route route final def netlist picture check-floorplan equiv clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -123,6 +123,55 @@ $(PNR)/4_cts.odb: $(PNR)/4_cts.sha256
 	$(call run,DATABASE=$(PNR)/3_place.odb MODE_SDC="$(MODE_SDC)" SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) \
 	    REPORTS=$(PNR)/reports RESULT=$@ $(LAYOUT) flow/cts.tcl,$(PNR)/4_cts.log)
 
+# global route with repair on its parasitics, antenna diodes and fill cells
+global-route: $(PNR)/5_global.odb
+
+$(PNR)/5_global.sha256: $(PNR)/4_cts.odb $(MODE_SDC) flow/global_route.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
+	$(call stamp,$(THREADS))
+
+$(PNR)/5_global.odb: $(PNR)/5_global.sha256
+	$(call run,DATABASE=$(PNR)/4_cts.odb MODE_SDC="$(MODE_SDC)" SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) \
+	    REPORTS=$(PNR)/reports RESULT=$@ $(LAYOUT) flow/global_route.tcl,$(PNR)/5_global.log)
+
+# detailed route, then extracted timing at both corners of both modes
+route: $(PNR)/5_route.odb
+
+$(PNR)/5_route.sha256: $(PNR)/5_global.odb $(MODE_SDC) flow/route.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
+	$(call stamp,$(THREADS))
+
+$(PNR)/5_route.odb: $(PNR)/5_route.sha256
+	$(call run,DATABASE=$(PNR)/5_global.odb MODE_SDC="$(MODE_SDC)" SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) \
+	    REPORTS=$(PNR)/reports SPEF=$(PNR)/5_route.spef RESULT=$@ $(LAYOUT) flow/route.tcl,$(PNR)/5_route.log)
+
+# final database, then the GDS with the layouts of cells, pads, bond pads and SRAMs, the seal ring and metal fill
+ROUTED_STAGE ?= 5_route
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+GDS := $(BUILD)/gds
+GDS_LEF := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds RM_IHPSG13_1P_512x64_c2_bm_bist.gds)
+# leaf cells that the kit's SRAM layout leaves empty
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+final: $(PNR)/6_final.odb $(PNR)/6_final.def $(PNR)/6_final.gds
+
+$(PNR)/6_final.odb: $(PNR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/settings.tcl
+	$(call run,DATABASE=$< RESULT=$@ $(LAYOUT) flow/finish.tcl,$(PNR)/6_final.log)
+
+$(GDS)/merged.gds: $(PNR)/6_final.def scripts/merge_gds.py
+	@mkdir -p $(@D)
+	$(call run,$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(GDS_LEF) \
+	    --gds $(GDS_CELLS) --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@,$(GDS)/merge.log)
+
+# the kit's seal ring script draws its width along y
+$(GDS)/sealed.gds: $(GDS)/merged.gds $(PNR)/6_final.def
+	set -- $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(PNR)/6_final.def); \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd width=$$2 -rd height=$$1 -rd output=$@ \
+	    > $(GDS)/sealring.log 2>&1 || { tail -n 30 $(GDS)/sealring.log; exit 1; }
+
+$(PNR)/6_final.gds: $(GDS)/sealed.gds
+	$(call run,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $<,$(GDS)/fill.log)
+
 # views of the placed design
 def: $(PNR)/3_place.def
 
@@ -134,17 +183,17 @@ netlist: $(PNR)/3_place.v
 $(PNR)/%.v: $(PNR)/%.odb flow/write_netlist.tcl flow/settings.tcl
 	$(call run,DATABASE=$< RESULT=$@ $(LAYOUT) flow/write_netlist.tcl,$(PNR)/$*_netlist.log)
 
-picture: $(PNR)/3_place.png
+picture: $(PNR)/6_final.png
 
 $(PNR)/%.png: $(PNR)/%.def flow/picture.tcl
-	$(call run,DEF=$< RESULT=$@ RESOLUTION=3 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl,$(PNR)/$*_picture.log)
+	$(call run,DEF=$< RESULT=$@ RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl,$(PNR)/$*_picture.log)
 
 check-floorplan: $(PNR)/3_place.def $(FLOW_COMMON)
 	DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # equivalence of the RTL and the netlist of the stage that ran last, scan_en held at 0 and the scan
 # outputs taken off both sides
-STAGES := 3_place 4_cts
+STAGES := 3_place 4_cts 5_global 5_route
 # ls with no file lists the folder, so it is asked only when some stage database exists
 STAGE_DATABASES := $(wildcard $(STAGES:%=$(PNR)/%.odb))
 EQUIV_STAGE ?= $(or $(basename $(notdir $(firstword $(if $(STAGE_DATABASES),$(shell ls -t $(STAGE_DATABASES)))))),3_place)
@@ -169,7 +218,7 @@ $(EQUIV)/equiv.ok: $(EQUIV)/inputs.sha256
 	touch $@
 
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(SRAM_LIBERTY_DIR)
+	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(GDS) $(SRAM_LIBERTY_DIR)
 
 FORCE:
 

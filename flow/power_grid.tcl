@@ -14,7 +14,7 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spaci
     -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top1_width -pitch $strap_top1_pitch \
-    -spacing [expr {$strap_top1_pitch / 2 - $strap_top1_width}] -offset [expr {$strap_top1_pitch / 4}] -extend_to_core_ring
+    -spacing [expr {$strap_top1_pitch / 2 - $strap_top1_width}] -offset $strap_top1_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_top2_width -pitch $strap_top2_pitch \
     -spacing [expr {$strap_top2_pitch / 2 - $strap_top2_width}] -offset [expr {$strap_top2_pitch / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

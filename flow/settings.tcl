@@ -80,6 +80,10 @@ set ring_spacing 5.0
 set ring_offset 4.0
 set strap_top1_width 6.0
 set strap_top1_pitch 100.0
+# the Metal1 to TopMetal1 via stacks under a strap hem in the SRAM pins beside it, so every strap centre
+# keeps at least 7 um from the pin edges of the six columns (191.34, 452.46, 713.58, 1954.56, 2215.68 and
+# 2476.32 um from the core's west edge); at an offset of 25 um one strap covered the pin edge of banks 10 and 11
+set strap_top1_offset 34.0
 set strap_top2_width 10.0
 set strap_top2_pitch 100.0
 # every fourth supply bar of the SRAM, so 88% of Metal5 stays free for the buses across the columns
@@ -128,3 +132,16 @@ set scan_enable_buffer sg13g2_buf_4
 # timing repair
 set setup_margin 0.0
 set hold_margin 0.08
+
+# routing
+# global routing starts at Metal2, as Metal1 carries the cells' pins and rails; the detailed router still reaches
+# Metal1 for pin access. The lower layers keep most of their room free, which shortens the detailed route.
+set global_route_layers Metal2-Metal5
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# setup reads worse on global-route parasitics than once extracted, so repair there aims a little above zero
+set route_setup_margin 0.05
+set antenna_ratio_margin 30
+set antenna_diode sg13g2_antennanp
+# plain fill only, as the decap cells break M1.b
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
