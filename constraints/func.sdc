@@ -76,3 +76,8 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_vid clk_spi}] -
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_vid clk_spi}]
 set_false_path -hold -from [get_clocks {clk_vid clk_spi}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_vid clk_spi}]
+
+# scan_in reaches the video and spi registers at the heads of the chains only through their scan
+# inputs, which scan_en at 0 deselects, so it carries nothing in operation. Its budget counts from
+# the core clock's mean arrival, so the bound is two core periods.
+set_max_delay 16.948 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {clk_vid clk_spi}]
