@@ -56,3 +56,13 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - \-
      - 1.200 mm2
      - `cts <cts.rst>`__
+   * - route
+     - 8c93a8e
+     - detailed route, extraction, GDS with seal ring and metal fill
+     - -4.104 (func slow), -2.473 (shift slow)
+     - -8.070, -41.796
+     - +0.024 (fast)
+     - 3,595 adjusted, 0 real
+     - 0 router, 0 antenna; decks not run
+     - 1.22 mm2
+     - `route <route.rst>`__
