@@ -66,3 +66,13 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - 0 router, 0 antenna; decks not run
      - 1.22 mm2
      - `route <route.rst>`__
+   * - signoff-layout
+     - 8c93a8e
+     - sign-off's layout and timing checks on the routed chip
+     - +0.640 (sign-off extraction)
+     - 0.000
+     - +0.006
+     - \-
+     - decks not run
+     - 1.2195 mm2
+     - `signoff-layout <signoff-layout.rst>`__

@@ -62,19 +62,16 @@ input_ns = [0.0, 0.0]
 name = "irq"
 modes = ["func"]
 output_ns = [0.0, 1.0]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [2.0, 2.0]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 1.0]
-against = "mean"
 
 # the tester drives and strobes every pin alike at 25 MHz
 [[timing.port]]
@@ -82,6 +79,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# the bond pads carry the board's side of every signal pin: the 10 pF load on the outputs and the
+# board's driver on the inputs
+[[timing.macro_pin]]
+name = ["IO_BOND_u_pad_*/pad"]
+reason = "the bond pad's pin is the board side of a signal pin, whose slew is set by the board load or driver, not by a cell on the die"
 
 [[timing.macro_pin]]
 name = ["u_pad_det_clk/pad", "u_pad_det_data_*/pad", "u_pad_det_valid/pad", "u_pad_det_last/pad",
