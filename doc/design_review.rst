@@ -3,7 +3,7 @@ NEATH-VFB design review
 
 The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements.
 
-A row is closed when the test or run in its last column passes on the present design. Testbench runs are named as in ``tb/README.rst``, the project's own checks by their make target, and flow runs by their run record in ``runs/``. All eleven testbench runs pass. Rows R2 and S4 are still open, because the sign-off timing that covers them needs the clock tree.
+A row is closed when the test or run in its last column passes on the present design. Testbench runs are named as in ``tb/README.rst``, the project's own checks by their make target, and flow runs by their run record in ``runs/``. All eleven testbench runs pass. Every row is closed. R2 and S4 rest on sign-off's slack check of the routed chip, whose other layout checks still have open items (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,8 @@ A row is closed when the test or run in its last column passes on the present de
      - Data and ``det_clk`` launched on one ``clk_det`` edge leave their pads together (16 mA pad into 10 pF, 1.5 to 1.8 ns fast, about 4.1 ns slow). The host's 2 ns hold then fails by about 2.8 ns at fast and 2.6 ns at slow.
      - high
      - The output registers launch on the falling edge of ``clk_det``, half a period from the sampling edge.
-     - The detection sink's setup and hold monitor passes in all eleven testbench runs, and the placed design has 3.252 ns of setup slack on ``det_*`` (run record place-wide). Sign-off timing of ``det_*`` in ``func`` at slow and fast needs the clock tree and has not run.
-     - open
+     - The detection sink's setup and hold monitor passes in all eleven testbench runs, and the placed design has 3.252 ns of setup slack on ``det_*`` (run record place-wide). Sign-off's slack check on the routed chip meets every output budget of ``det_*`` in ``func`` at the slow, typical and fast corners (run record signoff-layout).
+     - closed
    * - R3
      - A reset synchronizer on SCK holds the SPI logic in reset over the first two SCK edges after ``rst_n``. The first frame loses its read bit and top address bit, and its write lands on another register.
      - high
@@ -97,8 +97,8 @@ A row is closed when the test or run in its last column passes on the present de
      - ``func`` treats the domains as asynchronous, and a ``shift`` mode with ``scan_en`` held at 1 removes the functional paths, so capture paths between domains were timed in no mode. A hold miss between separately built clock trees could fail patterns on good dies.
      - medium
      - Mode ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, so shift and capture paths are both timed on ``clk_scan`` for setup and hold at both corners.
-     - ``constraints/shift.sdc`` leaves ``scan_en`` free. Sign-off timing of ``shift`` at slow and fast needs the clock tree and has not run.
-     - open
+     - ``constraints/shift.sdc`` leaves ``scan_en`` free, and sign-off's slack check on the routed chip meets setup and hold in ``shift`` at every corner, capture paths between the trees included (run record signoff-layout).
+     - closed
    * - S5
      - It was open whether a line that never arrived gets a pass. With passes, older scans could still give records for lines never received, and 55 passes would take about 18 line periods and drop good lines.
      - medium
