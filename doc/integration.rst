@@ -624,7 +624,7 @@ The twelve SRAMs stand in six columns of two, three on each side of the core, wi
 
 Each bank's registers sit in a 60 um channel on the pin side of its macro. The logic of the engine fills the centre strip from x = 773.58 um to 1894.56 um, where the placer puts the four lanes two by two around the crossbar.
 
-The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away. Its figures below come from placement with ideal clocks (run record place-wide) and will change with the clock tree and routing.
+The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away. Its figures below come from placement with ideal clocks (run record place-wide) and from sign-off's slack check of the routed chip with its own extraction (run record signoff-layout), which is not yet a whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -632,11 +632,13 @@ The farthest bank from the age registers near the core's centre is ``e0``, whose
    * - result
      - value
    * - setup slack, ``e0`` read-data register to age register, slow corner
-     - +4.80 ns at placement, ideal clocks. Routed: not yet measured
+     - +4.80 ns at placement, ideal clocks. Routed: +4.26 ns for ``e0`` and +4.03 ns for ``o0``
    * - setup slack, sequencer to the ``e0`` address register, slow corner
-     - +6.45 ns at placement, ideal clocks. Routed: not yet measured
+     - +6.45 ns at placement, ideal clocks. Routed: +4.61 ns from the history's write select to the ``o0`` address register, the worst path into the outer column's address registers
+   * - SRAM read into the ``o0`` read-data register, slow corner
+     - +1.51 ns routed, with the macro clocked ahead of its read registers
    * - hold slack of the same paths, fast corner
-     - not yet measured
+     - not yet measured path by path; the whole chip's worst hold slack is +0.006 ns
    * - bank address to lane input, every bank
      - 5 cycles for each of the twelve banks, on the RTL (``make latency``) and on the placed netlist (``make latency-netlist``)
    * - utilization after placement
