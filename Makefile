@@ -237,3 +237,10 @@ ci-function:
 
 ci-early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
+
+# the whole sign-off: the chip from synthesis to its final GDS, the command's every check, and the
+# own simulations
+.PHONY: signoff
+
+signoff: final checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
