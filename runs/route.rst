@@ -61,7 +61,7 @@ Global routing of run 3 ends with 3,595 tracks over the adjusted capacity on 2,5
 
 The func misses after extraction were two paths from ``scan_in`` to the scan inputs of video and SPI registers at the heads of chains, whose bound counted from zero while their input delay counted from the mean core clock arrival. ``scan_in`` carries nothing in operation, and the constraints now bound those paths by two core periods. The shift misses are on the ``det_*``, ``det_clk`` and ``spi_miso`` outputs. The router's extraction gives every pad net 1.62 pF, which makes the ``clk`` pad's output slew 2.35 ns instead of 0.31 ns and brings the clock to the detection registers 2.8 ns late; sign-off's own extraction is the judge of these paths.
 
-The routed netlist is proved equal to the RTL (eqcheck on ``5_route``, 25 s, exit 0). The placed cell area is about 1.22 mm2 and the utilization 52.5%.
+The routed netlist is proved equal to the RTL (``make equiv`` on ``5_route``, 25 s, exit 0). The placed cell area is about 1.22 mm2 and the utilization 52.5%.
 
 .. image:: route.png
    :width: 600
