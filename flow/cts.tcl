@@ -32,7 +32,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # the tree builder leaves the divided clock behind its master
-align_divided_clock clk_det clk_core
+align_divided_clock clk_det clk_core $divider_max_lead
 
 # port budgets follow the tree, so the constraints are read again with the tree in place
 set ::clock_tree_built 1
@@ -48,6 +48,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_macro_inputs $sram_master $macro_input_buffer $macro_input_distance
 detailed_placement
 check_placement -verbose
 global_connect

@@ -78,6 +78,21 @@ set pads [lmap inst [$block getInsts] {
 place_bondpad -bond bondpad_70x70 -offset [list [expr {($pad_width - $bond_pad_size) / 2}] [expr {-$bond_pad_size}]] $pads
 remove_io_rows
 
+# the bond pads carry the port pins on TopMetal2, above the signal layers: each port is pinned on the same
+# square of the bond pad's Metal5
+set port_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        set boxes [lmap box [$pin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $port]
+        foreach box $boxes {
+            odb::dbBox_create $pin $port_layer {*}$box
+        }
+        $pin setPlacementStatus FIRM
+    }
+}
+
 # process monitor keep-out, with the rows beside it starting at its east edge
 set keepout [list [microns $core_x] [microns $core_y] [microns $keepout_east] [microns $keepout_top]]
 odb::dbBlockage_create $block {*}$keepout

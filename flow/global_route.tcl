@@ -60,6 +60,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_macro_inputs $sram_master $macro_input_buffer $macro_input_distance
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 

@@ -306,10 +306,14 @@ proc clock_divider {clock} {
 
 # the divided clock's registers are aligned with those of its master by tapping the divider, the register
 # ahead of the divided clock's source cell, higher up the master's tree
-proc align_divided_clock {divided master} {
+proc align_divided_clock {divided master max_lead} {
     lassign [clock_divider $divided] divider clock_load
-    set offset [expr {[median_latency [all_registers -clock $divided -clock_pins]] - [median_latency [all_registers -clock $master -clock_pins]]}]
+    set master_latency [median_latency [all_registers -clock $master -clock_pins]]
+    set offset [expr {[median_latency [all_registers -clock $divided -clock_pins]] - $master_latency}]
     set target [expr {[get_property [get_pins [$divider getName]/CLK] arrival_max_rise] - $offset}]
+
+    # in test mode the divider is one more register of the scan clock, so it may lead the others only so far
+    set target [expr {max($target, $master_latency - $max_lead)}]
     set change [retap_clock_pin [$divider findITerm CLK] $target]
     puts [format "%s: registers %.3f ns after those of %s, divider %s moved by %+.3f ns" \
         $divided $offset $master [$divider getName] $change]
@@ -407,8 +411,9 @@ proc build_buffer_tree {root master max_fanout} {
                 incr y [lindex $point 2]
             }
             set name [$root getName]_tree_${level}_$buffers
+            # an instance and a net of one name make the parasitics' name map ambiguous, so the net is named apart
             set inst [odb::dbInst_create $block $buffer_master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
             $inst setPlacementStatus PLACED
             [$inst findITerm X] connect $net
@@ -571,4 +576,54 @@ proc report_stage_timing {stage modes reports} {
     close $table
     set_mode [lindex $modes 0]
     report_design_area
+}
+
+# a buffer beside each SRAM input whose driver is a delay cell or stands far off, so that the macro's pin sees
+# a sharp edge at every corner; hold repair puts its delay cells at the driver, ahead of the whole wire. The
+# rows beside the pins belong to the bank regions, so the buffer joins the region nearest the pin.
+proc buffer_macro_inputs {master buffer max_distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {int($max_distance * $dbu)}]
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+            set driver [net_driver [$iterm getNet]]
+            if {$driver eq "NULL"} continue
+            set driver_master [[[$driver getInst] getMaster] getName]
+            if {[string match sg13g2_tie* $driver_master]} continue
+            set pin_box [$iterm getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            lassign [iterm_center $driver] driver_x driver_y
+            if {![string match sg13g2_dlygate* $driver_master] && abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $limit} continue
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+                -buffer_name macro_input -net_name macro_input
+            set region [nearest_region $pin_x $pin_y]
+            if {$region ne "NULL"} {
+                $region addInst [[net_driver [$iterm getNet]] getInst]
+            }
+            incr buffered
+        }
+    }
+    puts "buffers beside SRAM inputs: $buffered"
+}
+
+proc nearest_region {x y} {
+    set best NULL
+    set best_distance inf
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+            set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+            if {$dx + $dy < $best_distance} {
+                set best $region
+                set best_distance [expr {$dx + $dy}]
+            }
+        }
+    }
+    return $best
 }

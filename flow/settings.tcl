@@ -123,15 +123,22 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.15
 # insertion delay given to the SRAM clock pins in their run-time Liberty, so that each macro is clocked this
-# much before its registers, which covers most of its input hold time (0.85 ns at the slow corner)
-set sram_clock_lead 0.7
+# much before its registers, which covers its input hold time (0.85 ns at the slow corner)
+set sram_clock_lead 1.0
 set clock_divider_buffer sg13g2_buf_2
+# in shift mode every register is a port register of the scan clock, whose clocks must lie within 1.2 ns of
+# their mean at 40 ns
+set divider_max_lead 0.8
 
 set scan_enable_buffer sg13g2_buf_4
 
 # timing repair
 set setup_margin 0.0
-set hold_margin 0.08
+set hold_margin 0.1
+# SRAM inputs are buffered at the pin where the driver lies farther off than this, or is a hold delay cell,
+# because the macros' slew limit at the fast corner is 0.38 ns
+set macro_input_buffer sg13g2_buf_2
+set macro_input_distance 150.0
 
 # routing
 # global routing starts at Metal2, as Metal1 carries the cells' pins and rails; the detailed router still reaches
