@@ -28,7 +28,7 @@ SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place cts global-route route final def netlist picture check-floorplan equiv clean FORCE
+.PHONY: synth lanes floorplan place cts global-route route eco final def netlist picture check-floorplan equiv clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -143,8 +143,25 @@ $(PNR)/5_route.odb: $(PNR)/5_route.sha256
 	$(call run,DATABASE=$(PNR)/5_global.odb MODE_SDC="$(MODE_SDC)" SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) \
 	    REPORTS=$(PNR)/reports SPEF=$(PNR)/5_route.spef RESULT=$@ $(LAYOUT) flow/route.tcl,$(PNR)/5_route.log)
 
-# final database, then the GDS with the layouts of cells, pads, bond pads and SRAMs, the seal ring and metal fill
-ROUTED_STAGE ?= 5_route
+# repairs on the routed chip, timed on sign-off's extraction of its DEF, with the changed nets routed again
+SIGNOFF_CONFIG := signoff/neath_vfb.toml
+ROUTE_PARASITICS := $(BUILD)/signoff/route_parasitics
+ROUTE_SPEF := $(ROUTE_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ROUTE_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+
+eco: $(PNR)/5_eco.odb
+
+$(ROUTE_SPEF) &: $(PNR)/5_route.def $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -D layout=5_route -j $(THREADS) --only parasitics --out $(ROUTE_PARASITICS)
+
+$(PNR)/5_eco.sha256: $(PNR)/5_route.odb $(ROUTE_SPEF) $(MODE_SDC) flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(THREADS))
+
+$(PNR)/5_eco.odb: $(PNR)/5_eco.sha256
+	$(call run,DATABASE=$(PNR)/5_route.odb MODE_SDC="$(MODE_SDC)" SPEF_SLOW=$(word 1,$(ROUTE_SPEF)) \
+	    SPEF_FAST=$(word 2,$(ROUTE_SPEF)) REPORTS=$(PNR)/reports RESULT=$@ $(LAYOUT) flow/eco.tcl,$(PNR)/5_eco.log)
+
+# final database, then the GDS with the layouts of cells, pads, bond pads and SRAMs, the seal ring and fill
+ROUTED_STAGE ?= 5_eco
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 GDS := $(BUILD)/gds
@@ -169,7 +186,12 @@ $(GDS)/sealed.gds: $(GDS)/merged.gds $(PNR)/6_final.def
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd width=$$2 -rd height=$$1 -rd output=$@ \
 	    > $(GDS)/sealring.log 2>&1 || { tail -n 30 $(GDS)/sealring.log; exit 1; }
 
-$(PNR)/6_final.gds: $(GDS)/sealed.gds
+# Activ and GatPoly fill of our own, in tiles outside the cells, with nofill marks over the keep-out, ahead of
+# the kit's metal fill, whose own Activ step takes too long on this die
+$(GDS)/front.gds: $(GDS)/sealed.gds $(PNR)/6_final.def scripts/fill_front.py
+	$(call run,$(PYTHON) scripts/fill_front.py --gds $< --def $(PNR)/6_final.def --top $(TOP) --output $@,$(GDS)/fill_front.log)
+
+$(PNR)/6_final.gds: $(GDS)/front.gds
 	$(call run,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $<,$(GDS)/fill.log)
 
 # views of the placed design
@@ -193,7 +215,7 @@ check-floorplan: $(PNR)/3_place.def $(FLOW_COMMON)
 
 # equivalence of the RTL and the netlist of the stage that ran last, scan_en held at 0 and the scan
 # outputs taken off both sides
-STAGES := 3_place 4_cts 5_global 5_route
+STAGES := 3_place 4_cts 5_global 5_route 5_eco
 # ls with no file lists the folder, so it is asked only when some stage database exists
 STAGE_DATABASES := $(wildcard $(STAGES:%=$(PNR)/%.odb))
 EQUIV_STAGE ?= $(or $(basename $(notdir $(firstword $(if $(STAGE_DATABASES),$(shell ls -t $(STAGE_DATABASES)))))),3_place)
@@ -225,8 +247,7 @@ FORCE:
 include tests/checks.mk
 
 # continuous integration: sources, bench and the flow through placement
-SIGNOFF_CONFIG := signoff/neath_vfb.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 
@@ -238,9 +259,15 @@ ci-function:
 ci-early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
 
-# the whole sign-off: the chip from synthesis to its final GDS, the command's every check, and the
-# own simulations
+# the whole sign-off: the chip from synthesis to its final GDS, the own simulations on the final netlist,
+# the command's every check, and the grid's current density from its drop analysis. A failing run still
+# gets the current check, and fails the target after it.
+FINAL_NETLIST := $(PNR)/6_final.v
+SIGNOFF_OUT := $(BUILD)/signoff/neath_vfb
 .PHONY: signoff
 
-signoff: final checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+signoff: final $(FINAL_NETLIST)
+	$(MAKE) checks LATENCY_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
+	    $(MAKE) dc-current IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	    exit $$status

@@ -1,9 +1,13 @@
 include = "signoff/neath_vfb.limits.toml"
 design = "design.json"
 
+# the routed stage's DEF, which the repairs on the routed chip read the extraction of
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/synth/neath_vfb.v"
-def = "build/pnr/6_final.def"
+def = "build/pnr/$layout.def"
 gds = "build/pnr/6_final.gds"
 
 # the kit's cells with the pad ring's views

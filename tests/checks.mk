@@ -30,7 +30,7 @@ XCHECK_NETLIST ?= $(PLACED_NETLIST)
 LATENCY_ARGUMENTS ?=
 XCHECK_PATCH ?=
 
-.PHONY: checks latency latency-netlist xcheck xcheck-netlist scan-shift
+.PHONY: checks latency latency-netlist xcheck xcheck-netlist scan-shift dc-current
 
 checks: latency latency-netlist xcheck xcheck-netlist scan-shift
 
@@ -84,3 +84,13 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 	$(PYTHON) tests/scan_chains.py $(SCAN_CHAIN_FILE) $(SCAN_NETLIST) $(CHECKS)/scan_chains.svh
 	$(call check,$(CHECKS)/scan_shift.log,$(call simulate,scan_shift_tb,$(KIT_MODELS) $(SCAN_NETLIST) \
 	    tests/scan_shift_tb.sv,$(KIT_DEFINES),$(CHECKS),),^scan)
+
+# current density of every supply segment and via of the drop analysis, against the technology LEF's limits
+IR_DIR ?= $(BUILD)/signoff/neath_vfb/ir
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+MACRO_LEFS ?= $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+
+dc-current:
+	$(call check,$(CHECKS)/dc_current.log,$(PYTHON) tests/dc_current.py --lef $(TECH_LEF) --def $(IR_DIR)/../layout/final.def \
+	    $(addprefix --macro-lef ,$(MACRO_LEFS)) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv,^dc current)
