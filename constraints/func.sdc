@@ -49,17 +49,13 @@ set_output_delay -clock clk_spi -max 5.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # interrupt and scan pins
-# the host samples irq asynchronously and the scan pins carry nothing in operation, so their
-# budgets count from the core clock's mean arrival at the registers, not from the clk pin, and keep
-# 1 ns for the board
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set_output_delay {*}$core_outside -max 1.0 [get_ports irq]
-set_output_delay {*}$core_outside -min 0.0 [get_ports irq]
-set_input_delay {*}$core_outside -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 2.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# the host samples irq asynchronously, and the scan pins carry nothing in operation, as scan_en at 0
+# deselects every scan input. They are bounded like asynchronous pins, to one core period from the
+# launching register's clock pin or from the pin, with no hold check.
+set_max_delay 8.474 -ignore_clock_latency -to [get_ports {irq scan_out[*]}]
+set_false_path -hold -to [get_ports {irq scan_out[*]}]
+set_max_delay 8.474 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # reset
 # rst_n is asynchronous and reaches only the reset synchronizers and the spi target, whose clock
@@ -76,8 +72,3 @@ set_max_delay 8.474 -ignore_clock_latency -from [get_clocks {clk_vid clk_spi}] -
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_vid clk_spi}]
 set_false_path -hold -from [get_clocks {clk_vid clk_spi}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_vid clk_spi}]
-
-# scan_in reaches the video and spi registers at the heads of the chains only through their scan
-# inputs, which scan_en at 0 deselects, so it carries nothing in operation. Its budget counts from
-# the core clock's mean arrival, so the bound is two core periods.
-set_max_delay 16.948 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {clk_vid clk_spi}]

@@ -62,21 +62,6 @@ name = "spi_cs_n"
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
-[[timing.port]]
-name = "irq"
-modes = ["func"]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [2.0, 2.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 1.0]
-
 # the tester drives and strobes every pin alike at 25 MHz
 [[timing.port]]
 name = "*"
