@@ -28,7 +28,7 @@ SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place cts global-route route eco final def netlist picture check-floorplan equiv clean FORCE
+.PHONY: synth lanes floorplan place cts global-route route eco final board-timing def netlist picture check-floorplan equiv clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -194,6 +194,16 @@ $(GDS)/front.gds: $(GDS)/sealed.gds $(PNR)/6_final.def scripts/fill_front.py
 $(PNR)/6_final.gds: $(GDS)/front.gds
 	$(call run,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $<,$(GDS)/fill.log)
 
+# the chip's side of the board timing sheet, on sign-off's extraction of the final layout
+SPEF_SLOW ?= $(BUILD)/signoff/neath_vfb/parasitics/slow_1p08V_125C.spef
+SPEF_FAST ?= $(BUILD)/signoff/neath_vfb/parasitics/fast_1p32V_m40C.spef
+
+board-timing: $(PNR)/board_timing.txt
+
+$(PNR)/board_timing.txt: $(PNR)/6_final.odb $(SPEF_SLOW) $(SPEF_FAST) $(MODE_SDC) flow/board_timing.tcl $(FLOW_COMMON)
+	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	    RESULT=$@ $(LAYOUT) flow/board_timing.tcl,$(PNR)/board_timing.log)
+
 # views of the placed design
 def: $(PNR)/3_place.def
 
@@ -260,8 +270,8 @@ ci-early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
 
 # the whole sign-off: the chip from synthesis to its final GDS, the own simulations on the final netlist,
-# the command's every check, and the grid's current density from its drop analysis. A failing run still
-# gets the current check, and fails the target after it.
+# the command's every check, the grid's current density from its drop analysis and the board timing on its
+# extraction. A failing run still gets the last two, and fails the target after them.
 FINAL_NETLIST := $(PNR)/6_final.v
 SIGNOFF_OUT := $(BUILD)/signoff/neath_vfb
 .PHONY: signoff
@@ -270,4 +280,5 @@ signoff: final $(FINAL_NETLIST)
 	$(MAKE) checks LATENCY_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) dc-current IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
+	    $(MAKE) board-timing || status=1; \
 	    exit $$status
