@@ -166,6 +166,7 @@ package vfb_model;
         logic [7:0] grid_count;
         logic [6:0] grid_index;
         logic [15:0] grid [GRID_SIZE];
+        bit grid_written [GRID_SIZE];
         bit grid_error;
         bit refused;
         int lines_dropped;
@@ -330,6 +331,7 @@ package vfb_model;
                         refuse();
                     end else begin
                         grid[grid_index] = data;
+                        grid_written[grid_index] = 1;
                         grid_index = grid_index + 7'd1;
                     end
                 end
@@ -385,7 +387,11 @@ package vfb_model;
                 REG_DET_THRESH: value = {11'h000, det_thresh};
                 REG_GRID_COUNT: value = {8'h00, grid_count};
                 REG_GRID_INDEX: value = {9'h000, grid_index};
-                REG_GRID_DATA: value = grid[grid_index];
+                REG_GRID_DATA: begin
+                    // entries are not reset, so one never written may read as anything
+                    value = grid[grid_index];
+                    if (!grid_written[grid_index]) mask = 16'h0000;
+                end
                 REG_LINES_DROPPED: begin
                     value = 16'(lines_dropped);
                     if (!drops_known) mask = 16'h0000;

@@ -303,11 +303,7 @@ package vfb_runs;
                           REG_WIN_RG_START, REG_THRESH_LO, REG_THRESH_HI, REG_DET_THRESH, REG_GRID_COUNT,
                           REG_GRID_INDEX, REG_GRID_DATA, 7'h0D, 7'h0F, REG_LINES_DROPPED, REG_SHORT_LINES,
                           REG_RECORDS, REG_SCANS, REG_PASS_CYCLES, 7'h15, 7'h7F};
-            foreach (addresses[i]) begin
-                // grid entries are not reset, so an entry never written is not read
-                if (addresses[i] == REG_GRID_DATA && $isunknown(model.grid[model.grid_index])) continue;
-                check_reg(addresses[i]);
-            end
+            foreach (addresses[i]) check_reg(addresses[i]);
             check_irq_pin();
         endtask
 
