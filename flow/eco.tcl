@@ -46,12 +46,13 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# repairs with the fill cells out of the way; sign-off's extraction needs less margin than estimates
+# repairs with the fill cells out of the way; sign-off's extraction needs less margin than estimates.
+# repair_design is left out, because here it rebuffered the reset net to bank 11 as a chain of about 30
+# buffers and left the reset's recovery 3.4 ns short
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 buffer_macro_inputs $sram_master $macro_input_buffer $macro_input_distance

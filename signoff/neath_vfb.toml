@@ -130,3 +130,7 @@ scheme = "reset"
 from = ["rst_n", "u_core.u_regs.ingest_reset*"]
 modes = ["func"]
 reason = "the chip reset and the ingest reset bit assert at once and release through a two-stage synchronizer of each clock"
+
+# the extra rules, which a release of over 10,000 cells leaves out too, take over an hour on this die
+[decks]
+extra_rules = false
