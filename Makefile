@@ -28,7 +28,7 @@ SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place cts global-route route eco final board-timing def netlist picture check-floorplan equiv clean FORCE
+.PHONY: synth lanes floorplan place cts global-route route eco final board-timing bank-paths def netlist picture check-floorplan equiv clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -204,6 +204,15 @@ $(PNR)/board_timing.txt: $(PNR)/6_final.odb $(SPEF_SLOW) $(SPEF_FAST) $(MODE_SDC
 	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
 	    RESULT=$@ $(LAYOUT) flow/board_timing.tcl,$(PNR)/board_timing.log)
 
+# the farthest banks' paths on the same extraction, for the floorplan note
+FAR_BANKS ?= 0 1
+
+bank-paths: $(PNR)/bank_paths.txt
+
+$(PNR)/bank_paths.txt: $(PNR)/6_final.odb $(SPEF_SLOW) $(SPEF_FAST) $(FUNC_SDC) flow/report_bank_paths.tcl $(FLOW_COMMON)
+	$(call run,DATABASE=$< MODE_SDC="$(FUNC_SDC)" SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) BANKS="$(FAR_BANKS)" \
+	    RESULT=$@ $(LAYOUT) flow/report_bank_paths.tcl,$(PNR)/bank_paths.log)
+
 # views of the placed design
 def: $(PNR)/3_place.def
 
@@ -280,5 +289,5 @@ signoff: final $(FINAL_NETLIST)
 	$(MAKE) checks LATENCY_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) dc-current IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
-	    $(MAKE) board-timing || status=1; \
+	    $(MAKE) board-timing bank-paths || status=1; \
 	    exit $$status
