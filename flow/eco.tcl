@@ -39,7 +39,8 @@ proc net_pins {} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]
         }]]
     }
     return $pins
@@ -56,6 +57,35 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 buffer_macro_inputs $sram_master $macro_input_buffer $macro_input_distance
+
+# slow edges at the slow corner of each mode, most on the scan enable tree, on tie nets to unused resets and
+# on buffers into SRAM pins: each buffer that drives one gets the next larger size
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set upsized {}
+foreach mode $modes {
+    set_mode $mode
+    set report_file $reports/eco_slew_$mode.rpt
+    report_check_types -scenes ${mode}_slow -max_slew -violators -no_line_splits > $report_file
+    set file [open $report_file]
+    set report [read $file]
+    close $file
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set name [get_full_name $cell]
+        if {[dict exists $stronger $master] && [lsearch -exact $upsized $name] < 0} {
+            replace_cell $cell [dict get $stronger $master]
+            lappend upsized $name
+        }
+    }
+}
+set_mode [lindex $modes 0]
+puts "buffers upsized for slew: [llength $upsized]"
 detailed_placement
 
 set touched 0

@@ -69,12 +69,6 @@ modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# the bond pads carry the board's side of every signal pin: the 10 pF load on the outputs and the
-# board's driver on the inputs
-[[timing.macro_pin]]
-name = ["IO_BOND_u_pad_*/pad"]
-reason = "the bond pad's pin is the board side of a signal pin, whose slew is set by the board load or driver, not by a cell on the die"
-
 [[timing.macro_pin]]
 name = ["u_pad_det_clk/pad", "u_pad_det_data_*/pad", "u_pad_det_valid/pad", "u_pad_det_last/pad",
         "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
