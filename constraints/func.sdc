@@ -51,9 +51,12 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # interrupt and scan pins
 # the host samples irq asynchronously, and the scan pins carry nothing in operation, as scan_en at 0
 # deselects every scan input. They are bounded like asynchronous pins, to one core period from the
-# launching register's clock pin or from the pin, with no hold check.
+# launching register's clock pin or from the pin, with no hold check. scan_in keeps an input delay so
+# that the scan inputs at the heads of the chains count as constrained.
 set_max_delay 8.474 -ignore_clock_latency -to [get_ports {irq scan_out[*]}]
 set_false_path -hold -to [get_ports {irq scan_out[*]}]
+set_input_delay -clock clk_core -max 2.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk_core -min 2.0 [get_ports {scan_in[*]}]
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
