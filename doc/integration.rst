@@ -20,15 +20,15 @@ Die
    * - die
      - 3428.16 x 2925.72 um
    * - core
-     - 2667.84 x 2162.16 um (5558 sites by 572 rows), lower-left corner at (380.16, 381.78) um on the die, to be fixed at RTL freeze (not yet declared)
+     - 2667.84 x 2162.16 um (5558 sites by 572 rows), lower-left corner at (380.16, 381.78) um on the die, fixed at RTL freeze
    * - margin from core to die edge
      - 380.16 um west and east, 381.78 um south and north (60 um ring gap, 180 um pad ring, 70 um bond pads and 70 um for the seal ring, rounded up to whole sites and rows)
    * - process monitor keep-out
      - 400 x 400 um at the core's south-west corner, (380.16, 381.78) to (780.16, 781.78) um on the die, left empty for product test
    * - utilization
-     - 51.9% at the start of placement (``make synth``), 53.2% after placement (``make check-floorplan``)
+     - 51.9% at the start of placement (``make synth``), 53.2% after placement (``make check-floorplan``), 52% on the final database (run record route-eco)
    * - static IR drop, worst rail
-     - not yet measured (36 mV allowed)
+     - 6.45 mV (0.54%) on ``vdd`` and 4.87 mV (0.41%) on ``vss`` at the workload's power, fed at the six core supply pads of each rail (run record signoff-full; 36 mV allowed)
 
 Pad and bond list
 -----------------
@@ -457,7 +457,7 @@ North side, leads 65 to 80, east to west. The clock enters near the middle.
 Board timing sheet
 ------------------
 
-The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. Every figure needs the clock trees and routing, which have not yet been built.
+The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database with sign-off's extraction (run record signoff-full), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
 
 .. list-table::
    :header-rows: 1
@@ -469,39 +469,41 @@ The board's side of each interface is given in NEATH-VFB interface, section Boar
      - fast
    * - ``vid_data``, ``vid_valid``, ``vid_sol``, ``vid_sos``
      - ``vid_clk`` rising
-     - setup and hold needed at the pins
-     - not yet measured
-     - not yet measured
+     - setup / hold needed at the pins
+     - 1.830 / 0.858 ns
+     - 0.866 / 0.413 ns
    * - ``det_data``, ``det_valid``, ``det_last``
      - ``det_clk`` rising
-     - earliest and latest change after the edge, about half a period (8.474 ns) plus ``D``, the data path's delay beyond the ``det_clk`` path (NEATH-VFB design, Detection port timing)
-     - not yet measured
-     - not yet measured
+     - earliest / latest change after the edge
+     - 7.887 / 10.119 ns
+     - 7.983 / 9.374 ns
    * - ``det_ready``
      - ``det_clk`` rising
-     - setup and hold needed at the pins
-     - not yet measured
-     - not yet measured
+     - setup / hold needed at the pins (a negative hold is none)
+     - 8.141 / -6.152 ns
+     - 3.586 / -2.601 ns
    * - ``spi_miso``
      - ``spi_sck`` falling
-     - clock to output, planned about 6.5 ns at the slow corner
-     - not yet measured
-     - not yet measured
+     - earliest / latest change after the edge
+     - 6.632 / 7.869 ns
+     - 2.575 / 3.507 ns
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sck`` rising
-     - setup and hold needed at the pins
-     - not yet measured
-     - not yet measured
+     - setup / hold needed at the pins; the setup is ``spi_cs_n``'s before the falling edge at 25 ns
+     - 2.434 / 0.488 ns
+     - 1.120 / 0.253 ns
    * - ``scan_in``, ``scan_en``
      - ``clk`` rising, test mode
-     - setup and hold needed at the pins
-     - not yet measured
-     - not yet measured
+     - setup / hold needed at the pins; the setup is ``scan_en``'s before the falling edge at 20 ns
+     - 6.928 / 1.689 ns
+     - 2.375 / 0.774 ns
    * - ``scan_out``
      - ``clk`` rising, test mode
-     - clock to output
-     - not yet measured
-     - not yet measured
+     - earliest / latest change after the edge
+     - 7.611 / 10.655 ns
+     - 2.986 / 4.510 ns
+
+Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 7.9 to 10.1 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 6.8 ns of setup and 7.9 ns of hold at 59 MHz. ``irq`` is sampled asynchronously and has no entry. The path from ``spi_cs_n`` to ``spi_miso`` through the pad's enable is not a clock-to-output figure and is not listed; its hold slack is 1.355 ns at the fast corner on the layout before the final ECO.
 
 ``det_clk`` runs at half the ``clk`` rate, 59 MHz at a 118 MHz ``clk``, and is held low while ``rst_n`` is low.
 
@@ -624,22 +626,22 @@ The twelve SRAMs stand in six columns of two, three on each side of the core, wi
 
 Each bank's registers sit in a 60 um channel on the pin side of its macro. The logic of the engine fills the centre strip from x = 773.58 um to 1894.56 um, where the placer puts the four lanes two by two around the crossbar.
 
-The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away. Its figures below come from placement with ideal clocks (run record place-wide) and from sign-off's slack check of the routed chip with its own extraction (run record signoff-layout), which is not yet a whole sign-off.
+The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away, with ``o0`` beside it. The routed figures below come from ``make bank-paths`` on the final database with sign-off's extraction (run record signoff-full), and the placed ones from run record place-wide.
 
 .. list-table::
    :header-rows: 1
 
    * - result
      - value
-   * - setup slack, ``e0`` read-data register to age register, slow corner
-     - +4.80 ns at placement, ideal clocks. Routed: +4.26 ns for ``e0`` and +4.03 ns for ``o0``
-   * - setup slack, sequencer to the ``e0`` address register, slow corner
-     - +6.45 ns at placement, ideal clocks. Routed: +4.61 ns from the history's write select to the ``o0`` address register, the worst path into the outer column's address registers
-   * - SRAM read into the ``o0`` read-data register, slow corner
-     - +1.51 ns routed, with the macro clocked ahead of its read registers
+   * - setup slack, read-data register to age register, slow corner
+     - +4.310 ns for ``e0`` and +4.696 ns for ``o0`` (+4.80 ns for ``e0`` at placement, ideal clocks)
+   * - setup slack into the address register, slow corner
+     - +5.305 ns for ``e0`` and +4.670 ns for ``o0``, both from the history's write address (+6.45 ns for ``e0`` from the sequencer at placement)
+   * - SRAM read into the read-data register, slow corner
+     - +2.131 ns for ``e0`` and +1.934 ns for ``o0``, with the macro clocked ahead of its read registers
    * - hold slack of the same paths, fast corner
-     - not yet measured path by path; the whole chip's worst hold slack is +0.006 ns
+     - +0.472 and +0.273 ns for ``e0``'s read and address paths, +0.423 and +0.338 ns for ``o0``'s; the whole chip's worst hold slack is in run record signoff-full
    * - bank address to lane input, every bank
-     - 5 cycles for each of the twelve banks, on the RTL (``make latency``) and on the placed netlist (``make latency-netlist``)
+     - 5 cycles for each of the twelve banks, on the RTL (``make latency``) and on the final netlist (``make latency-netlist`` with ``LATENCY_NETLIST=build/pnr/6_final.v``)
    * - utilization after placement
      - 53.2% (``make check-floorplan``)

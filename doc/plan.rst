@@ -403,7 +403,7 @@ The height is set by the SRAM columns (442.26 um below them, 1589.62 um of colum
 
    U = 2.912 mm2 / (2667.84 um x 2162.16 um - 0.16 mm2) = 2.912 mm2 / 5.608 mm2 = 51.9%
 
-After placement, with the repair buffers and tie cells, the cells take 1.181 mm2 and ``make check-floorplan`` reads 53.2%. The outline is fixed at RTL freeze, which has not yet been declared.
+After placement, with the repair buffers and tie cells, the cells take 1.181 mm2 and ``make check-floorplan`` reads 53.2%. RTL freeze is declared on this outline. The core of 2667.84 x 2162.16 um and the die of 3428.16 x 2925.72 um (10.030 mm2) are fixed, and from here on a change to the RTL needs a reason from a report, a review or a failing test.
 
 On each side the die adds a 60 um gap for the core supply ring, the 180 um pad ring, 70 um for the bond pads and 70 um for the seal ring, 380 um in all. The margin is rounded up to whole sites on the west and east sides (380.16 um) and to whole rows on the south and north sides (381.78 um), so the die is 3428.16 x 2925.72 um. The 24 pads of the east edge take 1,920 um of the 2,285.72 um between the corner cells.
 

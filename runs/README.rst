@@ -76,3 +76,43 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - decks not run
      - 1.2195 mm2
      - `signoff-layout <signoff-layout.rst>`__
+   * - route-eco A
+     - 98b2d4c
+     - detailed route and ECO; the ECO's global route overflowed
+     - \-
+     - \-
+     - \-
+     - 5,458 in the ECO
+     - 0 router (main route)
+     - 1.22 mm2
+     - `route-eco <route-eco.rst>`__
+   * - route-eco B
+     - a26999e
+     - detailed route and ECO; the ECO broke the reset's recovery
+     - -3.411 after the ECO (router's extraction)
+     - -350.260
+     - +0.144
+     - 1,220 adjusted, 0 real
+     - 0 router
+     - 1.22 mm2
+     - `route-eco <route-eco.rst>`__
+   * - route-eco C
+     - 8a9d4fb
+     - ECO without slew repair, GDS with seal ring and fill
+     - +0.413 (sign-off's extraction, before the ECO)
+     - 0.000
+     - +0.025 before the ECO, +0.051 after (fast)
+     - 1,220 adjusted, 0 real
+     - 0 router, 0 antenna
+     - 1.220 mm2
+     - `route-eco <route-eco.rst>`__
+   * - route-eco D
+     - 832a5db
+     - ECO as in C with slow-edge drivers upsized; final database and GDS
+     - +0.413 (sign-off's extraction, before the ECO)
+     - 0.000
+     - +0.051 after the ECO (fast, router's extraction)
+     - 1,220 adjusted, 0 real
+     - 0 router, 0 antenna
+     - 1.220 mm2
+     - `route-eco <route-eco.rst>`__
