@@ -116,3 +116,13 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - 0 router, 0 antenna
      - 1.220 mm2
      - `route-eco <route-eco.rst>`__
+   * - signoff-full
+     - 832a5db
+     - whole sign-off on the final database and GDS
+     - +0.373 (shift slow), +0.468 (func slow)
+     - 0.000
+     - +0.048 (fast)
+     - \-
+     - DRC fails on 9 rules (well spacing at the SRAM edges, window density); LVS passes
+     - 1.220 mm2
+     - `signoff-full <signoff-full.rst>`__
