@@ -1,15 +1,59 @@
 #!/usr/bin/env python3
 
+import os
 import re
 import sys
 
 
-def netlist_registers(path):
+MISO_CHAIN = 2
+
+
+def netlist_registers(text):
     scan = set()
     plain = set()
-    for match in re.finditer(r"^\s*sg13g2_(s?)df\w*\s+\\?(\S+)\s*\(", open(path).read(), re.M):
+    for match in re.finditer(r"^\s*sg13g2_(s?)df\w*\s+\\?(\S+)\s*\(", text, re.M):
         (scan if match.group(1) else plain).add(match.group(2))
     return scan, plain
+
+
+def miso_driver(text, netlist):
+    drivers = {}
+    pad_inputs = []
+    for match in re.finditer(r"^\s*sg13g2_(\w+)\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if pins.get("pad") == "spi_miso" and "c2p" in pins:
+            pad_inputs.append(pins["c2p"])
+        elif re.match(r"(buf|dlygate)", cell) and "X" in pins:
+            drivers[pins["X"]] = (name, pins.get("A", ""), False)
+        elif cell.startswith("inv") and "Y" in pins:
+            drivers[pins["Y"]] = (name, pins.get("A", ""), True)
+        elif re.match(r"s?df", cell):
+            if "Q" in pins:
+                drivers[pins["Q"]] = (name, None, False)
+            if "Q_N" in pins:
+                drivers[pins["Q_N"]] = (name, None, True)
+    if len(pad_inputs) != 1:
+        sys.exit(f"{netlist}: {len(pad_inputs)} output pads on spi_miso, expected 1")
+
+    # repair may leave inverter pairs on the path, so follow inverters as well and count them
+    net = pad_inputs[0]
+    stages = []
+    inverted = False
+    while True:
+        if net not in drivers:
+            sys.exit(f"{netlist}: net {net} on the spi_miso path is not driven by a buffer, inverter or register")
+        name, source, inverting = drivers[net]
+        inverted ^= inverting
+        if source is None:
+            break
+        stages.append(name)
+        if len(stages) > 100:
+            sys.exit(f"{netlist}: no register within 100 stages of the spi_miso pad")
+        net = source
+    if inverted:
+        sys.exit(f"{netlist}: the spi_miso pad shows the complement of {name}")
+    return name, len(stages)
 
 
 def main():
@@ -38,7 +82,8 @@ def main():
 
     # every register of the netlist is a scan register in exactly one chain
     listed = [name for members in chains.values() for _, _, name in members]
-    registers, plain = netlist_registers(netlist)
+    text = open(netlist).read()
+    registers, plain = netlist_registers(text)
     if not registers:
         sys.exit(f"{netlist}: no scan registers found")
     duplicated = len(listed) - len(set(listed))
@@ -54,11 +99,23 @@ def main():
             print(f"not in the netlist: {name}")
         sys.exit(f"{chain_file}: {len(unknown)} registers are not in {netlist}")
 
+    # in test mode spi_miso shows the first register of its chain
+    driver, stages = miso_driver(text, netlist)
+    head = chains[MISO_CHAIN][0][2]
+    print(f"scan chains: spi_miso pad driven by {driver}, {stages} buffering cells between")
+    if driver != head:
+        places = [f"chain {chain} position {position}" for chain, members in chains.items()
+                  for position, _, name in members if name == driver]
+        sys.exit(f"{chain_file}: {driver} drives spi_miso but is at {', '.join(places) or 'no position'}, "
+                 f"chain {MISO_CHAIN} position 0 holds {head}")
+
+    os.makedirs(os.path.dirname(os.path.abspath(output)), exist_ok=True)
     longest = max(len(members) for members in chains.values())
     with open(output, "w") as out:
         lengths = ", ".join(str(len(chains[chain])) for chain in range(4))
         out.write(f"localparam int LONGEST = {longest};\n")
         out.write(f"localparam int LENGTH [4] = '{{{lengths}}};\n")
+        out.write(f"localparam int MISO_CHAIN = {MISO_CHAIN};\n")
         out.write(f"localparam int LISTED_FAULTS = {duplicated + len(missing) + len(plain)};\n")
         falling = []
         for chain in reversed(range(4)):

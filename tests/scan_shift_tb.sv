@@ -8,6 +8,7 @@ module scan_shift_tb;
     logic       rst_n;
     logic [3:0] scan_in = '0;
     wire  [3:0] scan_out;
+    wire        spi_miso;
 
     `include "scan_chains.svh"
 
@@ -27,7 +28,7 @@ module scan_shift_tb;
         .spi_sck   (1'b0),
         .spi_cs_n  (1'b1),
         .spi_mosi  (1'b0),
-        .spi_miso  (),
+        .spi_miso  (spi_miso),
         .irq       (),
         .test_mode (1'b1),
         .scan_en   (1'b1),
@@ -41,6 +42,7 @@ module scan_shift_tb;
     bit                      random_bits [4][LONGEST];
     bit [3:0][LONGEST-1:0]   model;
     int                      faults [4];
+    int                      miso_faults;
 
     function automatic bit stream(input int chain, input int index);
         int length;
@@ -88,6 +90,7 @@ module scan_shift_tb;
         void'($urandom(seed));
         model = '0;
         total = LISTED_FAULTS;
+        miso_faults = 0;
         for (int chain = 0; chain < 4; chain++) begin
             faults[chain] = 0;
             for (int index = 0; index < LONGEST; index++) begin
@@ -141,6 +144,13 @@ module scan_shift_tb;
                                             scan_out[chain], period, model[chain][LENGTH[chain] - 1]));
                 end
             end
+            if (spi_miso !== model[MISO_CHAIN][0]) begin
+                if (miso_faults < 10) begin
+                    $error("scan spi_miso: %b at period %0d, %b expected, chain %0d position 0 holds %b",
+                           spi_miso, period, model[MISO_CHAIN][0], MISO_CHAIN, state[MISO_CHAIN][0]);
+                end
+                miso_faults++;
+            end
             #(PERIOD / 4);
         end
 
@@ -152,6 +162,8 @@ module scan_shift_tb;
                      chain, PERIODS - LENGTH[chain], faults[chain]);
             total += faults[chain];
         end
+        $display("scan spi_miso: %0d shifts checked against chain %0d position 0, %0d faults", PERIODS, MISO_CHAIN, miso_faults);
+        total += miso_faults;
         if (total == 0) begin
             $display("scan shift PASS: 4 chains, %0d registers", LENGTH[0] + LENGTH[1] + LENGTH[2] + LENGTH[3]);
             $finish;
