@@ -196,8 +196,8 @@ The testbench passes on the changed RTL (16 of 16 items of sign-off's bench chec
      - NEATH-VFB interface, section SPI, says that ``spi_miso`` is 0 while ``spi_cs_n`` is high, with no exception. With ``test_mode`` at 1 the frame reset takes ``rst_n`` alone (NEATH-VFB design, section Test), so the pin follows the SPI target's output register, which is the first register of chain 2. A read of ``ID`` clocked on ``clk`` in test mode with ``spi_cs_n`` held at 1 drove the pin to 1 five times in a simulation of the changed RTL, and in shift the pin shows chain 2's first bit. With the three-state pad the enable came from the ``spi_cs_n`` pad directly, so the old statement held in test mode too.
      - low
      - The interface states the rule for ``test_mode`` at 0, and says that in test mode ``spi_miso`` shows the register whatever ``spi_cs_n`` is and is strobed like ``scan_out``. No board is affected, because ``test_mode`` must be 0 in operation.
-     - ``make scan-shift`` with ``spi_miso`` compared against the first register of chain 2. Not covered until then.
-     - open
+     - ``make scan-shift`` compares ``spi_miso`` against the first register of chain 2 at every one of the 7,824 shifts, after finding in the netlist the register that drives the pad and requiring it at position 0 of chain 2. It passes on the final netlist of run signoff-closure with 0 faults, and fails on a chain file with chain 2's first two registers swapped and on a netlist copy whose pad is driven from another register. The row closes on the release 1.1 run.
+     - fixed
    * - M4
      - The equivalence notes in ``tools/`` still say that the three-state ``spi_miso`` pad needs a three-state setting of the equivalence run. No three-state cell is left in the design.
      - low
@@ -244,11 +244,11 @@ The testbench passes on the changed RTL (16 of 16 items of sign-off's bench chec
      - Pad count, pad list and LVS. The RTL and the pad list both hold 69 pads, 25 of them ``sg13g2_IOPadOut16mA``, with ``spi_miso`` at lead 70 (2143, 2820 um). The push-pull pad has the same 80 x 180 um footprint, and its LEF, CDL and Verilog model have no enable pin, so no pin is left floating.
      - none
      - No fault.
-     - Sign-off's LVS and DRC on a layout with the new pad ring
-     - open
+     - Sign-off's LVS (24 of 24) and DRC (3 of 3) pass in run signoff-closure, the first layout with the new pad ring
+     - closed
    * - M12
      - The removed enable. Nothing in ``rtl/``, ``constraints/func.sdc`` or ``constraints/shift.sdc`` refers to it. ``spi_miso`` is constrained as an output of ``clk_spi`` in ``func`` and as a tester output of ``clk_scan`` in ``shift``, The new path from ``spi_cs_n`` through the register's asynchronous reset carries no board requirement, because NEATH-VFB interface, section Board timing, gives ``spi_miso`` only against the falling edge of ``spi_sck``.
      - none
      - No fault.
-     - The flow through global placement, which fails on a constraint that matches nothing, and sign-off's constraint and slack checks on the new layout
-     - open
+     - The flow's constraint check after placement passes in both modes, and sign-off's sdc, constrained, exceptions and slack (39 of 39) checks pass in run signoff-closure
+     - closed
