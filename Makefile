@@ -175,7 +175,7 @@ final: $(PNR)/6_final.odb $(PNR)/6_final.def $(PNR)/6_final.gds
 $(PNR)/6_final.odb: $(PNR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/settings.tcl
 	$(call run,DATABASE=$< RESULT=$@ $(LAYOUT) flow/finish.tcl,$(PNR)/6_final.log)
 
-$(GDS)/merged.gds: $(PNR)/6_final.def scripts/merge_gds.py
+$(GDS)/merged.gds: $(PNR)/6_final.def scripts/merge_gds.py scripts/write_gds.py
 	@mkdir -p $(@D)
 	$(call run,$(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(GDS_LEF) \
 	    --gds $(GDS_CELLS) --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --output $@,$(GDS)/merge.log)
@@ -187,18 +187,23 @@ $(GDS)/sealed.gds: $(GDS)/merged.gds $(PNR)/6_final.def
 	    > $(GDS)/sealring.log 2>&1 || { tail -n 30 $(GDS)/sealring.log; exit 1; }
 
 # Activ and GatPoly fill of our own, in tiles outside the cells, with nofill marks over the keep-out
-$(GDS)/front.gds: $(GDS)/sealed.gds $(PNR)/6_final.def scripts/fill_front.py
+$(GDS)/front.gds: $(GDS)/sealed.gds $(PNR)/6_final.def scripts/fill_front.py scripts/write_gds.py
 	$(call run,$(PYTHON) scripts/fill_front.py --gds $< --def $(PNR)/6_final.def --top $(TOP) --output $@,$(GDS)/fill_front.log)
 
 # Metal1 to Metal5 fill of our own, cut to the gaps between the wires, then the kit's TopMetal fill alone. The
 # kit's metal fill left the windows over the centre strip at 13 to 20%, since its fixed grid of squares
 # rarely fits between the routes.
-$(GDS)/metal.gds: $(GDS)/front.gds $(PNR)/6_final.def scripts/fill_metal.py scripts/fill_front.py
+$(GDS)/metal.gds: $(GDS)/front.gds $(PNR)/6_final.def scripts/fill_metal.py scripts/fill_front.py scripts/write_gds.py
 	$(call run,$(PYTHON) scripts/fill_metal.py --gds $< --def $(PNR)/6_final.def --lef $(GDS_LEF) --top $(TOP) \
 	    --threads $(THREADS) --output $@,$(GDS)/fill_metal.log)
 
-$(PNR)/6_final.gds: $(GDS)/metal.gds
+$(GDS)/filled.gds: $(GDS)/metal.gds
 	$(call run,$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal $<,$(GDS)/fill.log)
+
+# the kit's filler writes the time into every BGNLIB and BGNSTR record, so the GDS is written again with zero
+# dates, and two builds of one DEF give the same bytes
+$(PNR)/6_final.gds: $(GDS)/filled.gds scripts/write_gds.py
+	$(call run,$(PYTHON) scripts/write_gds.py --gds $< --top $(TOP) --output $@,$(GDS)/write.log)
 
 # the chip's side of the board timing sheet, on sign-off's extraction of the final layout
 SPEF_SLOW ?= $(BUILD)/signoff/neath_vfb/parasitics/slow_1p08V_125C.spef

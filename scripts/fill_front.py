@@ -5,6 +5,8 @@ import time
 
 import klayout.db as db
 
+from write_gds import gds_options
+
 EDGE_SEAL = (39, 0)
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
@@ -188,7 +190,7 @@ def main():
     for pair in NOFILL_LAYERS:
         top.shapes(layer_index(pair)).insert(keepout)
 
-    layout.write(args.output)
+    layout.write(args.output, gds_options())
     print(f"fill_front: wrote {args.output} in {time.time() - start:.0f} s")
 
 

@@ -5,6 +5,7 @@ import time
 import klayout.db as db
 
 from fill_front import KEEPOUT_MARGIN, keepout_boxes, read_def
+from write_gds import gds_options
 
 EDGE_SEAL = (39, 0)
 TRANS = (26, 0)
@@ -203,7 +204,7 @@ def main():
         if not (inside & keepout).is_empty():
             fail(f"fill on {number}/{FILL_DATATYPE} lies in the keep-out")
 
-    layout.write(args.output)
+    layout.write(args.output, gds_options())
     print(f"fill_metal: wrote {args.output} in {time.time() - start:.0f} s")
 
 

@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+from write_gds import gds_options
+
 parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the layouts of its cells.")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
@@ -52,5 +54,5 @@ for name in empty:
 if empty:
     sys.exit(1)
 
-result.write(args.output)
+result.write(args.output, gds_options())
 print(f"wrote {args.output} with {result.cells()} cells")
