@@ -28,7 +28,7 @@ SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place cts global-route route eco final board-timing bank-paths hold-cells def netlist picture check-floorplan equiv views views-check clean FORCE
+.PHONY: synth lanes floorplan place cts global-route route eco final board-timing bank-paths hold-cells power-breakdown def netlist picture check-floorplan equiv views views-check clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -116,17 +116,17 @@ $(PNR)/constraints.ok: $(PNR)/constraints.sha256
 # clock trees and timing repair at both corners of both modes
 cts: $(PNR)/4_cts.odb
 
-$(PNR)/4_cts.sha256: $(PNR)/3_place.odb $(MODE_SDC) flow/cts.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
+$(PNR)/4_cts.sha256: $(PNR)/3_place.odb $(MODE_SDC) flow/cts.tcl flow/scan_restitch.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
 	$(call stamp,$(THREADS))
 
 $(PNR)/4_cts.odb: $(PNR)/4_cts.sha256
 	$(call run,DATABASE=$(PNR)/3_place.odb MODE_SDC="$(MODE_SDC)" SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) \
-	    REPORTS=$(PNR)/reports RESULT=$@ $(LAYOUT) flow/cts.tcl,$(PNR)/4_cts.log)
+	    REPORTS=$(PNR)/reports SCAN_CHAINS=$(PNR)/scan_chains_cts.txt RESULT=$@ $(LAYOUT) flow/cts.tcl,$(PNR)/4_cts.log)
 
 # global route with repair on its parasitics, antenna diodes and fill cells
 global-route: $(PNR)/5_global.odb
 
-$(PNR)/5_global.sha256: $(PNR)/4_cts.odb $(MODE_SDC) flow/global_route.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
+$(PNR)/5_global.sha256: $(PNR)/4_cts.odb $(MODE_SDC) flow/global_route.tcl flow/place_decaps.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
 	$(call stamp,$(THREADS))
 
 $(PNR)/5_global.odb: $(PNR)/5_global.sha256
@@ -206,6 +206,7 @@ $(PNR)/6_final.gds: $(GDS)/filled.gds scripts/write_gds.py
 	$(call run,$(PYTHON) scripts/write_gds.py --gds $< --top $(TOP) --output $@,$(GDS)/write.log)
 
 # the chip's side of the board timing sheet, on sign-off's extraction of the final layout
+SIGNOFF_OUT := $(BUILD)/signoff/neath_vfb
 SPEF_SLOW ?= $(BUILD)/signoff/neath_vfb/parasitics/slow_1p08V_125C.spef
 SPEF_FAST ?= $(BUILD)/signoff/neath_vfb/parasitics/fast_1p32V_m40C.spef
 
@@ -229,6 +230,20 @@ hold-cells: $(PNR)/hold_cells.txt
 
 $(PNR)/hold_cells.txt: $(PNR)/6_final.odb $(SPEF_FAST) $(MODE_SDC) flow/report_hold_cells.tcl $(FLOW_COMMON)
 	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_FAST=$(SPEF_FAST) RESULT=$@ $(LAYOUT) flow/report_hold_cells.tcl,$(PNR)/hold_cells.log)
+
+# power of the final layout by group, on sign-off's power of every instance; the synthesized netlist tells the
+# layout's buffers from synthesis's own
+power-breakdown: $(PNR)/power_breakdown.txt
+
+$(PNR)/power_breakdown.txt: $(PNR)/6_final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
+        $(SYNTH)/$(TOP).v flow/report_power_breakdown.tcl flow/settings.tcl
+	$(call run,DATABASE=$< POWER_DIR=$(SIGNOFF_OUT)/power SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	    ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl SPEF_TYPICAL=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	    SYNTH_NETLIST=$(SYNTH)/$(TOP).v RESULT=$@ $(LAYOUT) flow/report_power_breakdown.tcl,$(PNR)/power_breakdown.log)
+
+# the same at an earlier stage, on placement estimates
+$(PNR)/hold_cells_%.txt: $(PNR)/%.odb $(MODE_SDC) flow/report_hold_cells.tcl $(FLOW_COMMON)
+	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_FAST=placement RESULT=$@ $(LAYOUT) flow/report_hold_cells.tcl,$(PNR)/hold_cells_$*.log)
 
 # views of the placed design
 def: $(PNR)/3_place.def
@@ -299,15 +314,15 @@ ci-early: $(PNR)/3_place.def
 # the command's every check, the grid's current density from its drop analysis and the board timing on its
 # extraction. A failing run still gets the last two, and fails the target after them.
 FINAL_NETLIST := $(PNR)/6_final.v
-SIGNOFF_OUT := $(BUILD)/signoff/neath_vfb
 .PHONY: signoff
 
 signoff: final $(FINAL_NETLIST)
 	$(MAKE) check-floorplan
-	$(MAKE) checks LATENCY_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) checks LATENCY_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) \
+	    SCAN_CHAIN_FILE=$(PNR)/scan_chains_cts.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) dc-current IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
-	    $(MAKE) board-timing bank-paths hold-cells || status=1; \
+	    $(MAKE) board-timing bank-paths hold-cells power-breakdown || status=1; \
 	    exit $$status
 
 # hand-off views of the final layout, each read back by a fresh session, which must also refuse a damaged copy

@@ -33,6 +33,12 @@ estimate_parasitics -placement
 
 # the tree builder leaves the divided clock behind its master
 align_divided_clock clk_det clk_core $divider_max_lead
+lead_sram_clocks $sram_master $sram_clock_lead
+
+# chains again, now that the leaves are known
+source $flow_dir/scan_restitch.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # port budgets follow the tree, so the constraints are read again with the tree in place
 set ::clock_tree_built 1

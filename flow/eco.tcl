@@ -57,7 +57,12 @@ set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
 }
-remove_fillers
+# the decap cells stay where the first route left room for them
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/procs.tcl
+source $flow_dir/place_decaps.tcl
 
 set_thread_count $::env(THREADS)
 read_db $::env(DATABASE)
@@ -70,6 +71,7 @@ global_route -end_incremental -congestion_report_file $reports/global_route_repa
 # antennas, then plain fill cells ahead of the detailed route
 repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
 check_antennas
+place_decaps $decap_box $decap_cells [list $macro_halo_x $macro_halo_y] $decap_row_step
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

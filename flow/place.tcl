@@ -106,6 +106,11 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 time_forwarded_clock
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# repair gives the constants behind synthesis buffers a tie cell each, so the sharing follows it
+foreach tie $tie_pins {
+    share_tie_cells $tie $tie_fanout $tie_distance
+}
 adopt_buffers
 detailed_placement
 check_placement -verbose

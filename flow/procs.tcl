@@ -441,12 +441,38 @@ proc build_buffer_tree {root master max_fanout {root_master ""}} {
         $inst setLocation {*}[iterm_center $driver]
         $inst setPlacementStatus PLACED
         [$inst findITerm X] connect $net
+        incr buffers
+
+        # repeaters of the same size along the trunk, since repair strings dozens of small buffers on a long
+        # wire into a tree's top and lost 3 ns of recovery on the detection reset that way
+        lassign [iterm_center $driver] start_x start_y
+        set end_x 0
+        set end_y 0
+        foreach iterm $loads {
+            lassign [iterm_center $iterm] x y
+            incr end_x $x
+            incr end_y $y
+        }
+        set end_x [expr {$end_x / [llength $loads]}]
+        set end_y [expr {$end_y / [llength $loads]}]
+        set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+        set repeaters [expr {int($length / [microns $::tree_trunk_spacing])}]
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set fraction [expr {double($index) / ($repeaters + 1)}]
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] ${name}_trunk_$index]
+            $repeater setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+                [expr {round($start_y + $fraction * ($end_y - $start_y))}]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $net
+            set net [odb::dbNet_create $block ${name}_trunk_${index}_out]
+            [$repeater findITerm X] connect $net
+            incr buffers
+        }
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $net
         }
         set loads [list [$inst findITerm A]]
-        incr buffers
     }
     foreach iterm $loads {
         $iterm disconnect
@@ -768,4 +794,191 @@ proc place_pin_registers {master offset} {
         }
     }
     puts "data registers placed beside their SRAM pins: $moved"
+}
+
+proc load_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [iterm_center $iterm]
+}
+
+# groups the tied inputs of one tie output by halves until each group has at most max_fanout loads within
+# max_distance of its centre; each group keeps the placed tie cell nearest its centre. Macro pins keep a tie
+# cell each, because design repair splits every shared tie net that reaches a macro pin again (RSZ-9912).
+# The macro pins' tie cells are left out of the count.
+proc share_tie_cells {port max_fanout max_distance} {
+    lassign [split $port /] master_name pin_name
+    set block [ord::get_db_block]
+    set reach [microns $max_distance]
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend points [list $iterm {*}[load_point $iterm]]
+            }
+        }
+    }
+    set before [llength [lsort -unique [lmap point $points {[net_driver [[lindex $point 0] getNet]] getInst}]]]
+    if {![llength $points]} {
+        puts "$port: no tied inputs outside the macros"
+        return
+    }
+    set pending [split_points $points [expr {int(ceil([llength $points] / double($max_fanout)))}]]
+    set groups {}
+    while {[llength $pending]} {
+        set pending [lassign $pending group]
+        set x [expr {round([tcl::mathop::+ 0 {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ 0 {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+        set span 0
+        foreach point $group {
+            set span [expr {max($span, abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y))}]
+        }
+        if {[llength $group] > $max_fanout || ($span > $reach && [llength $group] > 1)} {
+            lappend pending {*}[split_points $group 2]
+        } else {
+            lappend groups [list $x $y $group]
+        }
+    }
+    foreach entry $groups {
+        lassign $entry x y group
+        set tie ""
+        set best inf
+        foreach point $group {
+            set driver [net_driver [[lindex $point 0] getNet]]
+            lassign [iterm_center $driver] tie_x tie_y
+            set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+            if {$distance < $best} {
+                set tie $driver
+                set best $distance
+            }
+        }
+        set net [$tie getNet]
+        foreach point $group {
+            set iterm [lindex $point 0]
+            set old_net [$iterm getNet]
+            if {$old_net eq $net} continue
+            $iterm disconnect
+            $iterm connect $net
+            if {[llength [lmap other [$old_net getITerms] {if {[$other isInputSignal]} {set other} else continue}]] == 0} {
+                odb::dbInst_destroy [[net_driver $old_net] getInst]
+                odb::dbNet_destroy $old_net
+            }
+        }
+        set inst [$tie getInst]
+        set regions [lsort -unique [lmap point $group {[[lindex $point 0] getInst] getRegion}]]
+        if {[llength $regions] == 1 && $regions ne "NULL"} {
+            $regions addInst $inst
+        } elseif {[$inst getRegion] ne "NULL"} {
+            [$inst getRegion] removeInst $inst
+        }
+    }
+    puts "$port: [llength $points] tied inputs on $before tie cells, now [llength $groups] tie cells"
+}
+
+# the clock source of a register (the first clock mux or the clock pad) and whether it sees the falling edge
+proc clock_root {inst} {
+    set inverted 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+            set input A
+        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set input A
+        } elseif {[string match sg13g2_*lgcp_* $master]} {
+            set input CLK
+        } else {
+            return [list [$driver getName] $inverted]
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    return [list none $inverted]
+}
+
+proc by_edge {records} {
+    set falling {}
+    set rising {}
+    foreach record $records {
+        if {[lindex $record 4]} {
+            lappend falling [lindex $record 0]
+        } else {
+            lappend rising [lindex $record 0]
+        }
+    }
+    return [list $falling $rising]
+}
+
+# lanes of the set's width walked up and down, an even number so that the walk ends at the south edge
+proc walk {records} {
+    set records [lsort -integer -index 1 $records]
+    set west [lindex $records 0 1]
+    set east [lindex $records end 1]
+    set lane [microns $::scan_lane_width]
+    set lanes [expr {max(2, 2 * int(ceil(($east - $west + 1) / double(2 * $lane))))}]
+    set lane_width [expr {($east - $west + 1) / double($lanes)}]
+    set walked {}
+    for {set index 0} {$index < $lanes} {incr index} {
+        set members {}
+        foreach record $records {
+            if {min(int(([lindex $record 1] - $west) / $lane_width), $lanes - 1) == $index} {
+                lappend members $record
+            }
+        }
+        set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+        lappend walked {*}[lsort -integer $direction -index 2 $members]
+    }
+    return $walked
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the registers that launch into a macro's inputs, through buffers
+proc macro_input_registers {inst} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+        set driver [net_driver [$iterm getNet]]
+        while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+        }
+        if {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL"} {
+            lappend registers [$driver getInst]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# every SRAM is clocked at least lead ahead of the earliest register that drives its inputs, as the tree
+# builder balances the gated write data branch coarsely and left some macros only 0.5 ns ahead of it
+proc lead_sram_clocks {master lead} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set name [$inst getName]
+        set registers [macro_input_registers $inst]
+        set earliest [tcl::mathfunc::min {*}[lmap register $registers {
+            get_property [get_pins [$register getName]/CLK] arrival_max_rise}]]
+        set before [expr {$earliest - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+        set change 0.0
+        if {$before < $lead} {
+            set change [retap_clock_pin [$inst findITerm A_CLK] [expr {$earliest - $lead}]]
+        }
+        puts [format "%s: %d input registers, lead %.3f ns, clock pin moved by %+.3f ns" $name [llength $registers] \
+            $before $change]
+    }
 }

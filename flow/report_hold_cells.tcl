@@ -12,18 +12,31 @@ set ::clock_tree_built 1
 foreach file $fast_liberty {
     read_liberty $file
 }
-if {![file isfile $::env(SPEF_FAST)]} {
+# a stage ahead of the extraction is judged on placement estimates, when asked for by name
+set estimated [expr {$::env(SPEF_FAST) eq "placement"}]
+if {!$estimated && ![file isfile $::env(SPEF_FAST)]} {
     error "no parasitics for the fast corner: $::env(SPEF_FAST)"
 }
-read_spef -name fast $::env(SPEF_FAST)
+if {!$estimated} {
+    read_spef -name fast $::env(SPEF_FAST)
+}
 set modes {}
 foreach file $::env(MODE_SDC) {
     set mode [file rootname [file tail $file]]
     read_sdc -mode $mode $file
-    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty -spef fast
+    if {$estimated} {
+        define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
+    } else {
+        define_scene ${mode}_fast -mode $mode -liberty $fast_liberty -spef fast
+    }
     set_mode $mode
     set_propagated_clock [all_clocks]
     lappend modes $mode
+}
+
+if {$estimated} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
 }
 
 # the endpoints behind each delay cell, through further delay cells and buffers
@@ -80,6 +93,9 @@ foreach inst [$block getInsts] {
 
 set out [open $::env(RESULT) w]
 puts $out "cells from hold repair: $cells"
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+    puts $out [format "%-12s %6d" $master [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $master]]]
+}
 foreach class {scan_shift capture sram_input reset functional} {
     puts $out [format "%-12s %6d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
 }

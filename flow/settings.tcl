@@ -122,11 +122,15 @@ set pin_register_gap 4.0
 # buffers across the chip; the gap keeps the repairs from merging them again
 set tie_pins {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set tie_separation 1.0
+# once placed, nearby tied inputs share one tie cell, within the fanout limit and a short reach
+set tie_fanout 8
+set tie_distance 30.0
 # every reset net with more loads than one driver may take gets a balanced tree; repair left to itself strung
 # the detection reset's 23 loads on a chain of about 50 buffers, 2.5 ns short of recovery
 set reset_tree_min_loads 9
 set reset_buffer sg13g2_buf_8
 set tree_root_buffer sg13g2_buf_16
+set tree_trunk_spacing 600.0
 
 # netlists
 # cells with no function, left out of the written netlists
@@ -140,8 +144,10 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.15
 # insertion delay given to the SRAM clock pins in their run-time Liberty, so that each macro is clocked this
-# much before its registers, which covers its input hold time (0.85 ns at the slow corner)
-set sram_clock_lead 1.0
+# much before its registers; after the tree every macro is moved up its tree until it leads the registers
+# that drive its inputs by as much. At the fast corner the lead shrinks to about 0.3 of this and must still
+# cover the inputs' hold time of up to 0.41 ns
+set sram_clock_lead 1.5
 set clock_divider_buffer sg13g2_buf_2
 # in shift mode every register is a port register of the scan clock, whose clocks must lie within 1.2 ns of
 # their mean at 40 ns
@@ -170,7 +176,18 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.05
 set antenna_ratio_margin 30
 set antenna_diode sg13g2_antennanp
-# plain fill only, as the decap cells break M1.b. The wider fill cells come first, because they hold more Activ,
-# which the 800 um window beside the empty keep-out needs to reach 25% (AFil.g2)
+# plain fill after the decap cells; the wider fill cells come first, because they hold more Activ
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# the 800 um density window that holds most of the keep-out gets decap cells in every second row ahead of the
+# plain fill and the detailed route (placed after the route they broke M1.b), because they carry 42% Activ against
+# 29% in sg13g2_fill_8 (AFil.g2). Each master is given with its Activ inside the outline in um2, from the kit's
+# layout. The other rows stay free for the ECO.
+set decap_cells {sg13g2_decap_8 5.3532 sg13g2_decap_4 2.9616}
+set density_window 800.0
+set density_step 400.0
+set decap_window_x [expr {ceil($die_margin_x / $density_step) * $density_step}]
+set decap_window_y [expr {ceil($die_margin_y / $density_step) * $density_step}]
+set decap_box [list $decap_window_x $decap_window_y \
+    [expr {$decap_window_x + $density_window}] [expr {$decap_window_y + $density_window}]]
+set decap_row_step 2
 set route_iterations 64
