@@ -58,9 +58,26 @@ proc hold_endpoints {inst} {
     return $endpoints
 }
 
+# the register that starts the tightest hold path in mode shift through a delay cell to a pin, or NULL for a port
+proc hold_launch {inst pin} {
+    set_mode shift
+    with_output_to_variable text {report_checks -scenes shift_fast -path_delay min -through [get_pins [$inst getName]/X] \
+        -to $pin -format full}
+    if {![regexp {Startpoint: (\S+)} $text -> start]} {
+        return NULL
+    }
+    set inst [[ord::get_db_block] findInst $start]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $start]]
+    }
+    return $inst
+}
+
 # each delay cell by the class of its endpoints: scan shift into SCD, the SRAM inputs, the reset pins, and
-# for data pins the mode whose hold check is the tighter one
+# for data pins the mode whose hold check is the tighter one. Data pins are also counted by whether the
+# launching register's clock tree is another than the capturing one's, a path that only mode shift times.
 set counts [dict create]
+set between_trees 0
 set cells 0
 foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]] || ![regexp {^sg13g2_(dlygate|buf)} [[$inst getMaster] getName]]} continue
@@ -84,6 +101,11 @@ foreach inst [$block getInsts] {
                 lappend slacks [expr {$path eq "" ? inf : [$path slack]}]
             }
             lappend classes [expr {[lindex $slacks 1] < [lindex $slacks 0] ? "capture" : "functional"}]
+            set launch [hold_launch $inst $name]
+            if {$launch ne "NULL" && [$launch findITerm CLK] ne "NULL" && [$load findITerm CLK] ne "NULL" &&
+                    [lindex [clock_root $launch] 0] ne [lindex [clock_root $load] 0]} {
+                lappend classes between_trees
+            }
         }
     }
     foreach class [lsort -unique $classes] {
@@ -96,7 +118,7 @@ puts $out "cells from hold repair: $cells"
 foreach master {sg13g2_tiehi sg13g2_tielo} {
     puts $out [format "%-12s %6d" $master [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $master]]]
 }
-foreach class {scan_shift capture sram_input reset functional} {
+foreach class {scan_shift capture sram_input reset functional between_trees} {
     puts $out [format "%-12s %6d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
 }
 close $out
