@@ -176,3 +176,53 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
      - 1.260 mm2
      - `release <release.rst>`__
+   * - recovery trial 1
+     - 764b31b with changes in the working folder
+     - clock trees with chains stitched again, SRAM clocks moved, tie cells shared
+     - +0.710 (func slow, estimates)
+     - 0.000
+     - -0.015 (fast, before global route)
+     - \-
+     - \-
+     - \-
+     - `recovery <recovery.rst>`__
+   * - recovery dev1
+     - 764b31b with changes in the working folder
+     - ECO and GDS with decap cells; recovery of the detection reset missed after the ECO
+     - -2.725 after the ECO (router's extraction)
+     - -24.525
+     - -0.012 (fast, router's extraction)
+     - \-
+     - 0 router
+     - \-
+     - `recovery <recovery.rst>`__
+   * - recovery dev5
+     - 7aadc79 with the change in the working folder
+     - global route with the gated branches balanced; dropped
+     - +0.246 (func slow, global route)
+     - 0.000
+     - -0.031 (fast, before the ECO)
+     - \-
+     - \-
+     - \-
+     - `recovery <recovery.rst>`__
+   * - recovery dev6
+     - 7aadc79 with the change in the working folder
+     - final layout with a hold margin of 0.05 ns ahead of the ECO; dropped
+     - +0.018 after the ECO (router's extraction)
+     - 0.000
+     - -0.010 (fast, router's extraction)
+     - \-
+     - 0 router
+     - \-
+     - `recovery <recovery.rst>`__
+   * - signoff-1.1
+     - 7aadc79
+     - ``make signoff`` from a clean checkout: the chip to its filled GDS, own checks, whole sign-off
+     - +0.344 (shift slow), +0.935 (func slow)
+     - 0.000
+     - +0.026 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical open on the two tool rows
+     - 1.204 mm2
+     - `signoff-1.1 <signoff-1.1.rst>`__
