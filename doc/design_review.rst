@@ -196,8 +196,8 @@ The testbench passes on the changed RTL (16 of 16 items of sign-off's bench chec
      - NEATH-VFB interface, section SPI, says that ``spi_miso`` is 0 while ``spi_cs_n`` is high, with no exception. With ``test_mode`` at 1 the frame reset takes ``rst_n`` alone (NEATH-VFB design, section Test), so the pin follows the SPI target's output register, which is the first register of chain 2. A read of ``ID`` clocked on ``clk`` in test mode with ``spi_cs_n`` held at 1 drove the pin to 1 five times in a simulation of the changed RTL, and in shift the pin shows chain 2's first bit. With the three-state pad the enable came from the ``spi_cs_n`` pad directly, so the old statement held in test mode too.
      - low
      - The interface states the rule for ``test_mode`` at 0, and says that in test mode ``spi_miso`` shows the register whatever ``spi_cs_n`` is and is strobed like ``scan_out``. No board is affected, because ``test_mode`` must be 0 in operation.
-     - ``make scan-shift`` compares ``spi_miso`` against the first register of chain 2 at every one of the 7,824 shifts, after finding in the netlist the register that drives the pad and requiring it at position 0 of chain 2. It passes on the final netlist of run signoff-closure with 0 faults, and fails on a chain file with chain 2's first two registers swapped and on a netlist copy whose pad is driven from another register. The row closes on the release 1.1 run.
-     - fixed
+     - ``make scan-shift`` compares ``spi_miso`` against the first register of chain 2 at every one of the 7,824 shifts, after finding in the netlist the register that drives the pad and requiring it at position 0 of chain 2. It passed on the final netlist of run signoff-closure with 0 faults, and failed on a chain file with chain 2's first two registers swapped and on a netlist copy whose pad is driven from another register. In run signoff-1.1, whose chains are ordered again after the clock tree, it passes on the final netlist: ``scan spi_miso: 7824 shifts checked against chain 2 position 0, 0 faults``.
+     - closed
    * - M4
      - The equivalence notes in ``tools/`` still say that the three-state ``spi_miso`` pad needs a three-state setting of the equivalence run. No three-state cell is left in the design.
      - low

@@ -1,7 +1,7 @@
 NEATH-VFB integration notes
 ===========================
 
-NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 503e6f3 (run record signoff-closure) unless a row names another run.
+NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 7aadc79 (run record signoff-1.1) unless a row names another run.
 
 Die
 ---
@@ -26,9 +26,9 @@ Die
    * - process monitor keep-out
      - 400 x 400 um at the core's south-west corner, (380.16, 381.78) to (780.16, 781.78) um on the die, left empty for product test
    * - utilization
-     - 51.9% at the start of placement (``make synth``), 53.9% after placement (``make check-floorplan``), 53.1% on the final database as sign-off counts it (run record signoff-closure)
+     - 51.9% at the start of placement (``make synth``), 53.4% after placement (``make check-floorplan``), 52.1% on the final database as sign-off counts it (run record signoff-1.1)
    * - static IR drop, worst rail
-     - 6.05 mV (0.50%) on ``vdd`` and 4.90 mV (0.41%) on ``vss`` at the workload's 65.80 mW, fed at the six core supply pads of each rail (run record signoff-closure; 36 mV allowed)
+     - 6.13 mV (0.51%) on ``vdd`` and 4.85 mV (0.40%) on ``vss`` at the workload's 66.33 mW, fed at the six core supply pads of each rail (run record signoff-1.1; 36 mV allowed)
 
 Pad and bond list
 -----------------
@@ -457,7 +457,7 @@ North side, leads 65 to 80, east to west. The clock enters near the middle.
 Board timing sheet
 ------------------
 
-The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database with sign-off's extraction (run record signoff-closure, commit 503e6f3), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
+The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database with sign-off's extraction (run record signoff-1.1, commit 7aadc79), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
 
 .. list-table::
    :header-rows: 1
@@ -470,40 +470,40 @@ The board's side of each interface is given in NEATH-VFB interface, section Boar
    * - ``vid_data``, ``vid_valid``, ``vid_sol``, ``vid_sos``
      - ``vid_clk`` rising
      - setup / hold needed at the pins (a negative hold is none)
-     - 3.336 / -0.102 ns
-     - 1.396 / 0.048 ns
+     - 2.147 / -0.028 ns
+     - 1.002 / 0.065 ns
    * - ``det_data``, ``det_valid``, ``det_last``
      - ``det_clk`` rising
      - earliest / latest change after the edge
-     - 7.755 / 9.997 ns
-     - 7.937 / 9.283 ns
+     - 8.175 / 10.280 ns
+     - 8.124 / 9.386 ns
    * - ``det_ready``
      - ``det_clk`` rising
      - setup / hold needed at the pins (a negative hold is none)
-     - 8.770 / -6.759 ns
-     - 3.837 / -2.846 ns
+     - 8.535 / -6.443 ns
+     - 3.748 / -2.729 ns
    * - ``spi_miso``
      - ``spi_sck`` falling
      - earliest / latest change after the edge
-     - 6.332 / 7.601 ns
-     - 2.449 / 3.387 ns
+     - 6.325 / 7.594 ns
+     - 2.446 / 3.384 ns
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sck`` rising
      - setup / hold needed at the pins; the setup is ``spi_cs_n``'s before the falling edge at 25 ns, and a negative hold is none
-     - 1.804 / -0.740 ns
-     - 0.864 / -0.278 ns
+     - 1.309 / -0.478 ns
+     - 0.644 / -0.163 ns
    * - ``scan_in``, ``scan_en``
      - ``clk`` rising, test mode
      - setup / hold needed at the pins; the setup is ``scan_en``'s before the falling edge at 20 ns
-     - 5.078 / 0.988 ns
-     - 1.906 / 0.495 ns
+     - 2.330 / 0.592 ns
+     - 0.908 / 0.391 ns
    * - ``scan_out``
      - ``clk`` rising, test mode
      - earliest / latest change after the edge
-     - 7.669 / 9.701 ns
-     - 3.016 / 4.220 ns
+     - 7.454 / 9.987 ns
+     - 2.963 / 4.305 ns
 
-Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 7.8 to 10.0 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 6.9 ns of setup and 7.8 ns of hold at 59 MHz, against its 4 ns and 2 ns with 0.5 ns of board skew. ``spi_miso`` is valid 7.6 ns after the falling edge of ``spi_sck`` at the slow corner, against 20 ns. ``irq`` is sampled asynchronously and has no entry.
+Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 8.1 to 10.3 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 6.7 ns of setup and 8.1 ns of hold at 59 MHz, against its 4 ns and 2 ns with 0.5 ns of board skew. ``spi_miso`` is valid 7.6 ns after the falling edge of ``spi_sck`` at the slow corner, against 20 ns. ``irq`` is sampled asynchronously and has no entry.
 
 ``det_clk`` runs at half the ``clk`` rate, 59 MHz at a 118 MHz ``clk``, and is held low while ``rst_n`` is low.
 
@@ -512,7 +512,7 @@ Simultaneous switching of the 19 detection outputs against their four I/O supply
 Power grid
 ~~~~~~~~~~
 
-The core grid has a ring of 20 um TopMetal1 and TopMetal2 around the core, Metal1 rails along the rows, TopMetal1 straps of 6 um every 100 um and TopMetal2 straps of 10 um every 100 um, with Metal5 straps over the SRAMs' supply bars, fed by the six ``vdd`` and six ``vss`` pads. At the workload's 65.80 mW the static drop is 6.05 mV (0.50%) on ``vdd`` and 4.90 mV (0.41%) on ``vss``, against 3%. Every segment and via of both nets carries less than its DC current limit in the technology LEF, the highest share being 3.82 of 15 mA/um on a TopMetal1 strap of ``vss`` and 0.30 of 1 mA/um on Metal1 (``make dc-current``, 1,343,317 segments and vias).
+The core grid has a ring of 20 um TopMetal1 and TopMetal2 around the core, Metal1 rails along the rows, TopMetal1 straps of 6 um every 100 um and TopMetal2 straps of 10 um every 100 um, with Metal5 straps over the SRAMs' supply bars, fed by the six ``vdd`` and six ``vss`` pads. At the workload's 66.33 mW the static drop is 6.13 mV (0.51%) on ``vdd`` and 4.85 mV (0.40%) on ``vss``, against 3% (run record signoff-1.1). Every segment and via of both nets carries less than its DC current limit in the technology LEF, the highest share being 3.83 of 15 mA/um on a TopMetal1 strap of ``vss`` and 0.30 of 1 mA/um on Metal1 (``make dc-current``, 1,426,243 segments and vias).
 
 Notes for the board and the package
 -----------------------------------
@@ -562,7 +562,7 @@ The tester holds ``test_mode`` at 1 and shifts all four chains at once at 25 MHz
      - 22
      - 2604
 
-The figures are those of the final netlist of run signoff-closure, checked by the scan shift simulation (``make scan-shift``) on that netlist.
+The figures are those of the final netlist of run signoff-1.1, checked by the scan shift simulation (``make scan-shift``) on that netlist.
 
 Floorplan note
 --------------
@@ -640,7 +640,7 @@ The twelve SRAMs stand in six columns of two, three on each side of the core, wi
 
 Each bank's registers sit in a 60 um channel on the pin side of its macro, and each read and write data register is placed beside its own SRAM pin. No standard cell stands within 2.4 um of a macro's long edges or one row (3.78 um) of its ends. The 400 x 400 um keep-out at the core's south-west corner holds no cell, wire, strap or fill. The logic of the engine fills the centre strip from x = 773.58 um to 1894.56 um, where the placer puts the four lanes two by two around the crossbar.
 
-The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away, with ``o0`` beside it. The figures below come from ``make bank-paths`` on the final database with sign-off's extraction (run record signoff-closure, commit 503e6f3).
+The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away, with ``o0`` beside it. The figures below come from ``make bank-paths`` on the final database with sign-off's extraction (run record signoff-1.1, commit 7aadc79).
 
 .. list-table::
    :header-rows: 1
@@ -648,14 +648,14 @@ The farthest bank from the age registers near the core's centre is ``e0``, whose
    * - result
      - value
    * - setup slack, read-data register to age register, slow corner
-     - +5.151 ns for ``e0`` and +4.150 ns for ``o0``
+     - +4.987 ns for ``e0`` and +4.305 ns for ``o0``
    * - setup slack into the address register, slow corner
-     - +5.543 ns for ``e0`` and +4.982 ns for ``o0``, both from the history's write path
+     - +5.550 ns for ``e0`` and +4.404 ns for ``o0``, both from the history's write path
    * - SRAM read into the read-data register, slow corner
-     - +1.855 ns for ``e0`` and +1.860 ns for ``o0``, with the macro clocked ahead of its read registers and each register beside its pin
+     - +2.252 ns for ``e0`` and +2.430 ns for ``o0``, with the macro clocked at least 1.5 ns ahead of the registers on its inputs and each register beside its pin
    * - hold slack of the same paths, fast corner
-     - +0.370, +0.302 and +1.802 ns for ``e0``'s read, address and SRAM paths, +0.389, +0.400 and +1.757 ns for ``o0``'s; the whole chip's worst hold slack is +0.059 ns (run record signoff-closure)
+     - +0.362, +0.323 and +1.690 ns for ``e0``'s read, address and SRAM paths, +0.420, +0.390 and +1.551 ns for ``o0``'s; the whole chip's worst hold slack is +0.026 ns (run record signoff-1.1)
    * - bank address to lane input, every bank
      - 5 cycles for each of the twelve banks, on the RTL (``make latency``) and on the final netlist (``make latency-netlist`` with ``LATENCY_NETLIST=build/pnr/6_final.v``)
    * - utilization after placement
-     - 53.9% with scan registers, tie cells and repair buffers (``make check-floorplan``, run record signoff-closure)
+     - 53.4% with scan registers, tie cells and repair buffers (``make check-floorplan``, run record signoff-1.1)

@@ -541,6 +541,37 @@ with ``j`` the current density, ``p`` the strap pitch, ``R`` the sheet resistanc
 
 The grid also meets the DC current limits of the technology LEF. A TopMetal1 strap carries at most about 2.1 mA (4.9 mA over the SRAMs) against 90 mA for 6 um at 15 mA/um. A ring branch carries at most about 60 mA against 320 mA for 20 um of TopMetal2. A Metal1 rail segment between straps carries about 5 uA against 0.44 mA. A reading macro draws about 6.8 mA from each net, which the Via4 arrays on its strapped bars carry at 0.4 mA a cut with at least 20 cuts per net per macro. The IR check feeds each net at its pads.
 
+Clock trees and constants
+-------------------------
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked ahead of its registers, because its inputs need a long hold time and its read path gains the lead. The hold times of ``A_DIN``, ``A_ADDR`` and ``A_BM`` reach 0.41 ns at the fast corner and 1.05 ns at the slow corner with sharp edges. A register launches into a macro pin 0.14 ns after its clock at the fast corner, and the check keeps 50 ps of uncertainty and the repair 0.1 ns of margin. Without hold cells the macro must therefore lead the registers that drive its inputs by
+
+   0.41 + 0.05 + 0.10 - 0.14 = 0.42 ns
+
+at the fast corner. The tree's delays at the fast corner are about 0.43 of those at the slow corner (core clock median 1.43 ns against 3.36 ns), and the early and late derates take about 0.1 ns more where launch and capture part near the root, so the lead must be about 1.2 ns at the slow corner, and ``sram_clock_lead`` is 1.5 ns to cover the spread of the gated branches.
+
+The lead is given to the tree builder as an insertion delay on ``A_CLK`` in a run-time copy of the macro's Liberty. The write data registers sit behind their own clock gate, whose branch the builder balances coarsely, so after the tree each macro is moved up its tree onto the buffer net whose arrival is nearest the target until it leads the earliest register on its inputs by the full 1.5 ns. In release 1.0 the lead was 1.0 ns and measured against the read registers only, and bank 10 led its write data registers by 0.46 ns, which took 271 hold cells on three banks (run record recovery).
+
+A larger lead costs the inputs' setup time and helps the read path. The inputs have more than 4 ns to spare at the slow corner, and the read path from ``A_DOUT`` to its register, +1.855 ns in release 1.0, gains the extra lead.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+A register feeds the next one's scan input with nothing between them, so a shift path holds only where the two clocks arrive together. Registers on one leaf buffer share their whole clock path but the last wire, and the timer credits the common path, so such a pair never needs a hold cell. The chains are stitched by location after global placement, when the leaves are not known, and each run of one clock and edge in a chain is ordered again after the tree. Its registers are grouped under their parent clock buffers, the groups are walked in lanes of 60 um as before, and within a group the leaves and then their registers are taken nearest first. Chain membership, the heads of other clocks' registers, the falling-edge registers and the last register stay as stitched, and the chain file of the final netlist is written after the tree.
+
+Tie cells
+~~~~~~~~~
+
+Every register without a reset has its reset pin tied high, and the SRAMs' unused BIST, mask and delay pins are tied as well, 5,420 logic inputs and 2,484 macro pins, 207 on each macro. Each tied logic input first gets its own tie cell, which the placer puts beside it, and after placement's repair the inputs share tie cells again: they are split in halves until each group has at most 8 inputs (the library's fanout limit) within 30 um of its centre, half the clock tree's cluster diameter, and the group keeps the placed tie cell nearest its centre. A tie net carries a constant, so the timer gives it no edge and the slew limit does not bind it. What binds is the fanout limit and the wire of a weakly held net into reset pins, which design repair checks against coupling from switching neighbours. Repair splits every shared tie net that reaches an SRAM pin again, so the macro pins keep one tie cell each.
+
+Reset trees
+~~~~~~~~~~~
+
+Every reset net with more than 8 reset pins is a balanced tree of ``sg13g2_buf_8`` from global placement on, with a ``sg13g2_buf_16`` beside the synchronizer's bypass multiplexer and a repeater of that size every 600 um along the trunk to the tree's top. The detection reset synchronizer stands about 2.5 mm from its 23 loads, and the ECO's design repair strings dozens of small buffers on that wire. Design repair resizes the trunk repeaters and takes some out again, so the detection reset's recovery slack (+0.94 ns in run signoff-1.1) rests on repair's own chain, and it is the chip's worst setup path.
+
 Fill
 ----
 
@@ -573,7 +604,7 @@ The kit's density deck judges the fill in windows of 800 x 800 um stepped by 400
 Activ beside the keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The window from (400, 400) to (1200, 1200) um holds 380.16 x 381.78 um of the keep-out, 145,137 um2 of its 640,000 um2. Reaching 25%, or 160,000 um2, therefore needs 32.3% of Activ over the other 494,863 um2. On the layout with the 2.4 um SRAM halo the window holds:
+The window from (400, 400) to (1200, 1200) um holds 380.16 x 381.78 um of the keep-out, 145,137 um2 of its 640,000 um2. Reaching 25%, or 160,000 um2, therefore needs 32.3% of Activ over the other 494,863 um2, and one point of margin (166,400 um2) needs 33.6%. On the layout with the 2.4 um SRAM halo the window holds:
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +625,49 @@ The window from (400, 400) to (1200, 1200) um holds 380.16 x 381.78 um of the ke
      - 640,000
      - 145,759 (22.8%)
 
-The window is 14,241 um2 short, which is more than the whole area outside the cell outlines. Most of that area is the halo and the blockages beside the columns, where AFil.c and AFil.d leave little room for a 1 um Activ tile, so fill outside the cells cannot close the gap. The rows can. Fill cells take 215,859 um2 of the window's rows and hold 29,196 um2 of Activ in ``sg13g2_fill_2`` and ``sg13g2_fill_1``, whose Activ is a small tap block. The rows therefore take ``sg13g2_fill_8`` and ``sg13g2_fill_4`` ahead of them. A GDS made from the same DEF with its fill runs rebuilt from these four cells, largest first, holds 160,854 um2 of Activ in the window, or 25.13%, a margin of only 854 um2. Over the chip Activ then covers 38.8%, with no window above 44.4%, and GatPoly 20.4%. A later layout that puts fewer fill cells in this window can fall below 25% again.
+Fill outside the cell outlines cannot close the gap. Most of that area is the halo and the blockages beside the columns, where AFil.c and AFil.d leave little room for a 1 um Activ tile. The rows must therefore carry the window, and at one point of margin they need 91,999 um2 of Activ, or 33.6% of their area.
+
+The Activ of each filler master is taken from the kit's layout. The tap strips along the top and bottom edges reach 0.15 um past the outline and lie on those of the next row, so only the part inside the outline adds up over a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - sites
+     - Activ inside the outline (um2)
+     - Activ density
+   * - ``sg13g2_fill_8``
+     - 8
+     - 4.179
+     - 28.8%
+   * - ``sg13g2_fill_4``
+     - 4
+     - 1.914
+     - 26.4%
+   * - ``sg13g2_fill_2``
+     - 2
+     - 0.781
+     - 21.5%
+   * - ``sg13g2_fill_1``
+     - 1
+     - 0.285
+     - 15.7%
+   * - ``sg13g2_decap_8``
+     - 7
+     - 5.353
+     - 42.1%
+   * - ``sg13g2_decap_4``
+     - 4
+     - 2.962
+     - 40.8%
+
+No fill cell reaches the 33.6% that the rows need, so with fill cells alone the window stays near 25% whatever their order. Release 1.0 put the wider fill cells first and held 160,513 um2 in the window (25.08%), a margin of 513 um2. The logic cells in the window average about 44% Activ and the decap cells 41% to 42%.
+
+The rows of the window therefore take decap cells ahead of the plain fill. Each site of ``sg13g2_decap_8`` in place of ``sg13g2_fill_8`` adds 0.242 um2 of Activ, so one point of margin (6,400 um2) takes about 26,400 sites, or 3,770 ``sg13g2_decap_8`` over 47,900 um2 of row, 22% of the window's free row area. ``place_decaps`` fills every free stretch of every second row that lies wholly inside the window, ``sg13g2_decap_8`` first and ``sg13g2_decap_4`` after it, which is about half the free row area and twice the sites that one point needs. The other rows stay free for the ECO's buffers and hold cells. The plain fill then takes the rest.
+
+The decap cells are placed in the global-route stage, after the antenna repair and before the detailed route, because they carry Metal1 over most of their outline. The router then sees them, whereas decap cells placed after the route break M1.b. The ECO removes only the plain fill cells and places them again after its route, so the decap cells keep their sites. A later layout that puts more logic into the window does not lower its density, because the logic cells carry more Activ than the decap cells they displace.
+
+The layout of run signoff-1.1 has 8,534 decap cells in the window (8,095 ``sg13g2_decap_8`` and 439 ``sg13g2_decap_4``, 44,634 um2 of Activ). Measured over the deck's windows, the window holds 174,388 um2 of Activ, 27.25%, a margin of 14,388 um2 or 2.25 points. The window at (0, 400) holds 30.87%, and the window at (800, 0), the highest, 44.20%, well below the 65% of AFil.g3. The decap cells draw only leakage, 791 pW each for ``sg13g2_decap_8`` at the typical corner (the kit's Liberty), about 7 uW for all of them, and they add a little decoupling to the rows beside the keep-out.
 
 Metal fill
 ~~~~~~~~~~
@@ -641,7 +714,7 @@ The GDS of ``make final`` on the layout with the 2.4 um halo, still with the nar
 
 GatPoly covers 17.5% of the chip. Sign-off's DRC check of this GDS, with the density rules, found one marker, AFil.g2 at 22.775% in the window at (400, 400) um. Every metal window passed, no rule of the fill shapes themselves (MFil.a2, MFil.c, off-grid) was broken, and the whole-chip figures of the deck's density log equal those above.
 
-With the wider fill cells placed first, the GDS of run signoff-closure (commit 503e6f3) gives the figures below, measured in the same way, and the density deck of that run found no window outside its limits. The Activ window beside the keep-out passes by 0.08 point, so a layout that puts fewer or narrower fill cells in its rows can fail AFil.g2 again.
+With the wider fill cells placed first, the GDS of run signoff-closure (commit 503e6f3) gives the figures below, measured in the same way, and the density deck of that run found no window outside its limits. Its Activ window beside the keep-out passed by 0.08 point, and the decap cells of section Activ beside the keep-out raised the margin to 2.25 points in run signoff-1.1. The metal figures below are those of release 1.0 and were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +755,7 @@ With the wider fill cells placed first, the GDS of run signoff-closure (commit 5
 Test
 ----
 
-The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement, and the longest chain must be at most 10% longer than the shortest. Each chain ends on a rising-edge register of ``clk_core``, never on the first stage of a synchronizer.
+The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement and ordered again by clock leaf after the tree (section Scan chain order), and the longest chain must be at most 10% longer than the shortest. Each chain ends on a rising-edge register of ``clk_core``, never on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -703,7 +776,7 @@ The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with 
      - 2605
      - 22 (detection outputs and the detection queue's read pointer)
 
-These are the lengths of the final layout (run record signoff-closure), 10,429 registers in all, with the longest chain 0.1% longer than the shortest. A load of 2608 shifts takes 104 us at 25 MHz.
+These are the lengths of the final layout (run record signoff-1.1, the same as in release 1.0), 10,429 registers in all, with the longest chain 0.1% longer than the shortest. A load of 2608 shifts takes 104 us at 25 MHz.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``vfb_clock_gate``, with ``SCE`` on ``scan_en`` to hold the gates open while shifting. They serve registers that load only now and then, such as the grid table, the line slots of the ingest queue and the entries of the detection queue.
 
@@ -711,7 +784,7 @@ In test mode ``vfb_clock_mux`` gives ``clk`` to the roots of ``clk_vid``, ``clk_
 
 Falling-edge registers are placed at the scan-in end of a chain, ahead of every rising-edge register. In the other order a rising-edge register and the falling-edge register after it take the same bit on one shift pulse, and the bit captured in the falling-edge register is lost. At the scan-in end the falling-edge registers sample ``scan_in`` and ``scan_en`` at the falling edge of ``clk``, 20 ns after the rising edge at 25 MHz. NEATH-VFB interface, section Board timing, therefore lets the tester change those inputs only from 2 ns to 10 ns after a rising edge, and mode ``shift`` sets the same input delays. The first falling-edge register takes a bit half a period after the tester applies it, and the first rising-edge register takes it half a period after the last falling-edge one. A chain that starts with falling-edge registers therefore delivers each bit at ``scan_out`` one shift earlier than its length, however many such registers it has. NEATH-VFB integration notes, section Scan, gives the count for each chain.
 
-The scan shift simulation (``make scan-shift``) shifts every chain of the placed netlist at once. It checks that every register of the netlist is a scan register in exactly one chain, that falling-edge registers sit only at the scan-in end, the state of every register after a load of random bits and after a load of their complement, and every bit unloaded at ``scan_out``.
+The scan shift simulation (``make scan-shift``) shifts every chain of the placed netlist at once. It checks that every register of the netlist is a scan register in exactly one chain, that falling-edge registers sit only at the scan-in end, the state of every register after a load of random bits and after a load of their complement, and every bit unloaded at ``scan_out``. In test mode ``spi_miso`` shows the first register of chain 2, the SPI target's output register, and the check compares the pin with that register at every shift after finding in the netlist the register that drives the pad.
 
 Budgets
 -------
@@ -727,16 +800,16 @@ Budgets
      - 52,018 at four lanes (run record lanes)
    * - starting utilization
      - 52%, with the outline from the formula above
-     - 51.9% in the 2667.84 x 2162.16 um core (``make synth``), 53.9% placed with tie cells, trees and repair (``make check-floorplan``, run record signoff-closure)
+     - 51.9% in the 2667.84 x 2162.16 um core (``make synth``), 53.4% placed with tie cells, trees and repair (``make check-floorplan``, run record signoff-1.1)
    * - SRAM read, S2 to S3
      - 8.474 - 6.45 access - 0.30 OCV - 0.25 uncertainty - 0.30 setup = 1.17 ns for the ``A_DOUT`` wire and any lateness of the macro's clock against the read register's
-     - about 1.1 ns at placement with ideal clocks (run record place-wide); +1.855 ns for ``e0`` at sign-off with each register beside its pin and the macro clocked 1.0 ns early (run record signoff-closure)
+     - about 1.1 ns at placement with ideal clocks (run record place-wide); +2.252 ns for ``e0`` at sign-off with each register beside its pin and the macro clocked at least 1.5 ns ahead of its input registers (run record signoff-1.1)
    * - farthest bank to age register, S3 to S4
      - 8.474 - 0.5 clock to output - 1.0 select - 0.25 uncertainty - 0.3 setup - 0.2 OCV = 6.2 ns for about 2.1 mm of repeated wire
-     - 4.80 ns of slack for ``e0`` at placement with ideal clocks (run record place-wide); +5.151 ns at sign-off (run record signoff-closure)
+     - 4.80 ns of slack for ``e0`` at placement with ideal clocks (run record place-wide); +4.987 ns at sign-off (run record signoff-1.1)
    * - bank address to lane input
      - 5 cycles for every bank
-     - 5 cycles for each of the twelve banks on the RTL (``make latency``) and on the final netlist (``make latency-netlist``, run record signoff-closure)
+     - 5 cycles for each of the twelve banks on the RTL (``make latency``) and on the final netlist (``make latency-netlist``, run record signoff-1.1)
    * - pass throughput
      - ``4 * ceil(128 / LANES)`` cycles, which is 172, 128, 104 and 88 for 3 to 6 lanes, against a line of at least 377 cycles
      - 128 cycles (testbench run ``workload``, ``FIGURE line_cycles 128``)
@@ -745,13 +818,13 @@ Budgets
      - derived above
    * - detection outputs
      - ``D`` between -5.9 ns and 3.7 ns
-     - 3.252 ns of setup slack at placement with the measured pad latency (run record place-wide); at sign-off the outputs change 7.755 to 9.997 ns after the ``det_clk`` edge at the slow corner (run record signoff-closure)
+     - 3.252 ns of setup slack at placement with the measured pad latency (run record place-wide); at sign-off the outputs change 8.175 to 10.280 ns after the ``det_clk`` edge at the slow corner (run record signoff-1.1)
    * - ``det_ready``
      - about 6 ns setup at the slow corner and 2 ns hold at the fast one, on the rising edge of ``clk_det``
-     - 8.770 ns of setup needed at the slow corner and no hold at the fast one (run record signoff-closure)
+     - 8.535 ns of setup needed at the slow corner and no hold at the fast one (run record signoff-1.1)
    * - ``spi_miso``
      - about 6.5 ns of the 20 ns
-     - 7.601 ns at the slow corner (run record signoff-closure)
+     - 7.594 ns at the slow corner (run record signoff-1.1)
    * - SPI read round trip
      - four SCK periods to spare at 20 MHz
      - derived above, and reads of a changing register pass in testbench run ``stalls``
@@ -760,9 +833,9 @@ Budgets
      - derived below
    * - static IR drop
      - 36 mV per rail at 1.2 V, one level, no share to another
-     - 6.05 mV on ``vdd`` and 4.90 mV on ``vss`` at 65.80 mW (run record signoff-closure)
+     - 6.13 mV on ``vdd`` and 4.85 mV on ``vss`` at 66.33 mW (run record signoff-1.1)
    * - scan chains
      - four, longest at most 10% longer than the shortest
-     - 2608, 2608, 2608 and 2605 registers, flushed on the final netlist (``make scan-shift``, run record signoff-closure)
+     - 2608, 2608, 2608 and 2605 registers, flushed on the final netlist (``make scan-shift``, run record signoff-1.1)
 
 The ingest queue holds four lines. The longest zero fill is 255 lines, when a scan starts again right after window line 0. At two words a cycle it takes 255 x 4 / 2 = 510 cycles, or 4.32 us. The 40 MHz video brings at most 173 samples in that time, which start at most two window lines because a line is at least 128 samples. That is two line slots, half the queue. The wait for the old scan's last pass (128 cycles, about 43 samples) runs during the fill.
