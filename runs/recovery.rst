@@ -74,7 +74,7 @@ Power of release 1.0
 
 Leakage is 0.02 mW in all. Hold and tie cells draw almost nothing, so their recovery is one of area and wire, not power. Of the pads' 10.02 mW, 7.30 mW is the ``det_clk`` pad driving 10 pF at half the core clock, which the specification fixes.
 
-A second power run with every register pin but the clock held still gives the part of the registers' power that the clock alone draws: 20.26 mW of their 21.52 mW internal power. 5,598 registers change their output in under 1% of cycles, and their clock pins draw 13.30 mW. Most of them are in the lanes (988 of 1,280), the crossbar (608 of 704), the sequencer and the 250 configuration registers. The leaf clock buffers draw 9.1 mW of the clock network's 14.6 mW.
+A second power run with every register pin but the clock held still gives the part of the registers' power that the clock alone draws. Run in OpenROAD on sign-off's database, which counts as sign-off does, it is 20.26 mW of their 21.52 mW internal power; ``make power-breakdown`` runs it in the layout tool's own engine, which gives 10.60 mW of 11.56 mW. 5,598 registers change their output in under 1% of cycles, and their clock pins draw 13.30 mW as sign-off counts (6.79 mW in the layout tool's engine). Most of them are in the lanes (988 of 1,280), the crossbar (608 of 704), the sequencer and the 250 configuration registers. The leaf clock buffers draw 9.1 mW of the clock network's 14.6 mW.
 
 Note that the layout tool's own power engine gives 55.81 mW for the same database and activity, and the whole 9.98 mW difference lies in the registers' clock pin power. The flip-flop's Liberty gives its clock pin seven conditional power groups and one without a condition, and the sign-off engine adds the unconditional group on top of the conditional ones. A count of the registers' clock toggles at 0.0108 pJ each gives 10.70 mW, near the lower figure. Which engine is right was not settled, and the sign-off figure is the one reported.
 
