@@ -85,7 +85,7 @@ Hold cells of release 1.0
 
 For each hold cell the launching register was traced back through buffers and delay cells, and the clock arrivals of launch (early) and capture (late) were read at the fast corner in mode ``shift``:
 
-- Scan shift (2,104 cells). 2,096 of them lie between two registers on different leaf clock buffers, none between registers on one leaf. The capture clock arrives 0.14 to 0.28 ns after the launch clock, read with the early and late derates on the whole clock path and before the common path is credited. The chains were stitched by location before the tree existed, so only about 2,230 of the 10,425 neighbours in the chains shared a leaf (2,231 on the same stitching in trial dev3).
+- Scan shift (2,104 cells). 2,096 of them lie between two registers on different leaf clock buffers, none between registers on one leaf. The capture clock arrives 0.14 to 0.28 ns after the launch clock, read with the early and late derates on the whole clock path and before the common path is credited. In one such path, ``g_bank[7].write_data[28]`` into the scan input of ``read_data[28]``, the two clock paths part at the fifth buffer below the pad, 0.51 ns down the tree at the fast corner, and go on through the write and read data gates of the bank. The timer credits 0.074 ns of common path, and the capture clock still arrives 0.17 ns after the launch clock. The chains were stitched by location before the tree existed, so only about 2,230 of the 10,425 neighbours in the chains shared a leaf (2,231 on the same stitching in trial dev3).
 - SRAM inputs (271 cells). All are on banks 10, 11 and 1 (and 3 cells on bank 0), on ``A_DIN`` and ``A_ADDR``. The write data registers sit behind their own clock gate, and the tree builder balanced that gated branch coarsely: on bank 10 they are clocked 3.48 to 3.54 ns, the macro at 3.02 ns and the read registers at 4.21 ns (slow corner). The macro led its read registers by 1.2 ns but its input registers by only 0.46 ns, which shrinks to about 0.1 ns at the fast corner, against the inputs' hold time of up to 0.41 ns.
 - Capture and functional (844 cells). 151 lie on paths from the SPI registers to the grid table, where the SPI tree launches 0.26 ns ahead of the core's in mode ``shift``. About 640 lie between engine registers behind different clock gates, for example from ``g_cell[2].cell_hypothesis`` to ``emit_hypothesis``, where the launch and capture clocks part five levels below the root and the gated branches are five and two buffers deep. The rest are on the video crossing and the input pads.
 
