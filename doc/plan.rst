@@ -555,7 +555,7 @@ at the fast corner. The tree's delays at the fast corner are about 0.43 of those
 
 The lead is given to the tree builder as an insertion delay on ``A_CLK`` in a run-time copy of the macro's Liberty. The write data registers sit behind their own clock gate, whose branch the builder balances coarsely, so after the tree each macro is moved up its tree onto the buffer net whose arrival is nearest the target until it leads the earliest register on its inputs by the full 1.5 ns. In release 1.0 the lead was 1.0 ns and measured against the read registers only, and bank 10 led its write data registers by 0.46 ns, which took 271 hold cells on three banks (run record recovery).
 
-A larger lead costs the inputs' setup time and helps the read path. The inputs have more than 4 ns to spare at the slow corner, and the read path from ``A_DOUT`` to its register, +1.855 ns in release 1.0, gains the extra lead.
+A larger lead costs the inputs' setup time and helps the read path. In run signoff-1.1 the tightest input, ``A_WEN`` of bank 11, keeps +5.46 ns of setup slack at the slow corner, and the read path from ``A_DOUT`` to its register has +2.252 ns for ``e0``, against +1.855 ns in release 1.0.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
