@@ -226,3 +226,13 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 0 markers, LVS 24 of 24; electrical open on the two tool rows
      - 1.204 mm2
      - `signoff-1.1 <signoff-1.1.rst>`__
+   * - release-1.1
+     - build of 7aadc79
+     - ``signoff run --release`` on the build of signoff-1.1
+     - +0.344 (shift slow), +0.935 (func slow)
+     - 0.000
+     - +0.026 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
+     - 1.204 mm2
+     - `release-1.1 <release-1.1.rst>`__
