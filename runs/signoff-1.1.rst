@@ -77,7 +77,7 @@ The func setup figure is a recovery path of the detection reset, ``det_data[15]`
 Hold and tie cells
 ------------------
 
-``make hold-cells`` on the final layout, with the class of paths between clock trees counted by the report of commit f17815a on the same database and extraction:
+``make hold-cells`` on the final layout, with the class of paths between clock trees counted by the report of commit f17815a on the same database and extraction, which gives the same figures for the other classes:
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,26 @@ The GDS chain was run a second time from this run's final DEF, in a folder of it
    make BUILD=<folder>/build -o <folder>/build/pnr/6_final.def <folder>/build/pnr/6_final.gds THREADS=4
 
 Both ``6_final.gds`` files have the sha256 ``9bd204f756994962fd0bbecb1ebec2d5207f50557b5635b396e78926077bf54f``, and ``cmp`` finds them equal, as is the GDS of trial dev3. Before the writers left the dates out, two builds of one DEF differed only in the dates of the BGNLIB and BGNSTR records, and KLayout's layout comparison found no difference between them.
+
+Hand-off views
+--------------
+
+``make views THREADS=8`` ran on this build after the release run. It rebuilt nothing and wrote and read back every view:
+
+::
+
+   PASS abstract
+   PASS timing_slow_1p08V_125C_neath_vfb
+   PASS timing_slow_1p08V_125C_neath_vfb_power
+   PASS timing_fast_1p32V_m40C_neath_vfb
+   PASS timing_fast_1p32V_m40C_neath_vfb_power
+   PASS constraints_func
+   PASS constraints_shift
+   PASS damaged_abstract: refused for clk
+   PASS damaged_spef: refused for _0001_
+   PASS damaged_liberty: refused for clk
+   PASS damaged_sdc_port: refused for missing_port
+   PASS damaged_sdc_delay: refused for det_data[0]
 
 The tool rows, tried again
 --------------------------
