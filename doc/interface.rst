@@ -324,7 +324,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - ``IRQ_STATUS``
      - read, write 1 to clear
      - ``0x0000``
-     - ``[0]`` dropped, ``[1]`` grid error, ``[2]`` refused write, ``[3]`` scan done
+     - ``[0]`` dropped, ``[1]`` grid error, ``[2]`` refused write, ``[3]`` scan done, ``[4]`` record (from release 1.2)
    * - ``0x04``
      - ``IRQ_ENABLE``
      - read, write
@@ -398,6 +398,12 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
 
 The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history. An event in the same cycle as a write that clears its bit leaves the bit set.
 
+From release 1.2, ``IRQ_STATUS.record`` (bit 4) is set each time the second beat of a record is taken at the detection port, which is the event that ``RECORDS`` counts, so a host can wait for records on ``irq`` instead of polling ``RECORDS``. The bit is set at the first rising edge of ``clk`` after the rising edge of ``det_clk`` at which the second beat is taken. ``RECORDS`` counts the record at the same edge, and a write that clears ``RECORDS`` at that edge loses the count but still sets the bit. ``IRQ_ENABLE`` bit 4 passes the bit to ``irq`` like the other bits, and ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one ``clk`` cycle later for every bit, so ``irq`` rises two ``clk`` cycles after the ``det_clk`` edge that took the beat.
+
+Only ``rst_n`` and a write of 1 clear the bit. The detection reset leaves it as it is. A record whose second beat is taken before ``det_valid`` falls is counted and sets the bit, even after ``CTRL`` bit 3 reads 1. A record of which only the first beat was taken by then is lost and sets nothing.
+
+A host clears bit 4 before it reads ``RECORDS``. A record counted after the clear lands sets the bit again, so no record is left without an interrupt. The bit merges records while it is set, so ``RECORDS`` and not the number of interrupts gives the count. A host writes 0 to unused bits. Software written for release 1.1 that writes 1 to bit 4 of ``IRQ_ENABLE`` gets ``irq`` from every record on release 1.2, so it must leave that bit at 0. In release 1.1 bit 4 of both registers reads 0 and ignores writes.
+
 ``STATUS.busy`` is 1 from the start of a pass until its last group has left the engine. ``STATUS.slots_valid`` is 1 while the slots of ages 1 to 5 are valid. The sticky bits of ``STATUS`` are cleared only by ``rst_n``, and ``IRQ_STATUS`` carries the same events in bits that the host clears.
 
 ``CTRL.run`` at 0 stops the engine at the end of the pass in progress. Lines are still written into the history, so the scans stay whole. A write to ``GRID_DATA`` or ``GRID_COUNT`` while ``CTRL.run`` or ``STATUS.busy`` is 1 is refused: nothing changes, ``GRID_INDEX`` included, and ``STATUS.refused`` and ``IRQ_STATUS.refused`` are set.
@@ -451,6 +457,14 @@ Requests that meet
      - the value at one ``clk`` cycle during the turnaround byte; which cycle is free
    * - SPI write that clears a counter in the cycle that it counts
      - the count is lost; the counter reads 0 afterwards
+   * - SPI write of 1 to ``IRQ_STATUS`` bit 4 while a record's second beat is taken (from release 1.2)
+     - a write that lands at the ``clk`` edge that sets the bit leaves it set, and ``RECORDS`` counts the record. At the pins, a record whose second beat is taken more than 3 ``clk`` cycles after the rising edge of ``spi_sck`` of the write's last data bit leaves bit 4 set, and one taken no later than 1 ``clk`` cycle after that edge is cleared by the write. Between the two, either outcome is allowed
+   * - SPI write that clears ``RECORDS`` at the edge that sets ``IRQ_STATUS`` bit 4 (from release 1.2)
+     - the count is lost and the bit is set
+   * - ``CTRL`` write of the detection reset while a record's second beat waits (from release 1.2)
+     - a second beat taken before ``det_valid`` falls counts and sets bit 4; otherwise the half record is lost and sets nothing
+   * - SPI read of ``IRQ_STATUS`` while a record is taken (from release 1.2)
+     - bit 4 as it stood at one ``clk`` cycle during the turnaround byte; which cycle is free
    * - new scan's first word against the old scan's last pass
      - the write waits until that pass has ended; the ingest queue holds the words
    * - next line's word against the pass of the line before
