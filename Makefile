@@ -235,11 +235,13 @@ $(PNR)/hold_cells.txt: $(PNR)/6_final.odb $(SPEF_FAST) $(MODE_SDC) flow/report_h
 # layout's buffers from synthesis's own
 power-breakdown: $(PNR)/power_breakdown.txt
 
+FINAL_SYNTH_NETLIST ?= $(SYNTH)/$(TOP).v
+
 $(PNR)/power_breakdown.txt: $(PNR)/6_final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/report.json \
-        $(SYNTH)/$(TOP).v flow/report_power_breakdown.tcl flow/settings.tcl
+        $(FINAL_SYNTH_NETLIST) flow/report_power_breakdown.tcl flow/settings.tcl
 	$(call run,DATABASE=$< POWER_DIR=$(SIGNOFF_OUT)/power SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
 	    ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl SPEF_TYPICAL=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	    SYNTH_NETLIST=$(SYNTH)/$(TOP).v RESULT=$@ $(LAYOUT) flow/report_power_breakdown.tcl,$(PNR)/power_breakdown.log)
+	    SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) RESULT=$@ $(LAYOUT) flow/report_power_breakdown.tcl,$(PNR)/power_breakdown.log)
 
 # the same at an earlier stage, on placement estimates
 $(PNR)/hold_cells_%.txt: $(PNR)/%.odb $(MODE_SDC) flow/report_hold_cells.tcl $(FLOW_COMMON)
@@ -290,8 +292,94 @@ $(EQUIV)/equiv.ok: $(EQUIV)/inputs.sha256
 	@tail -n 1 $(EQUIV)/equiv.log
 	touch $@
 
+
+# release 1.2: a functional ECO on the 1.1 layout. The patches in eco/ are applied to a copy of the RTL, model
+# and bench, the copy is synthesized with the same script and settings, and its changed registers' cones are
+# copied into the 1.1 final database
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth
+ECO_PNR := $(ECO)/pnr
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_CONFIG := signoff/neath_vfb_eco.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/neath_vfb_eco
+ECO_SPEF_SLOW := $(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST := $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+# the start of the ECO, which the frozen check compares with
+BASE_PNR := $(BUILD)/pnr
+ECO_START := $(BASE_PNR)/6_final
+
+.PHONY: eco-source eco-synth eco-layout eco-final eco-bench
+
+eco-source: $(ECO_SRC)/patched.ok
+
+$(ECO_SRC)/inputs.sha256: $(ECO_PATCHES) $(RTL) $(wildcard tb/* model/*) design.json FORCE
+	$(call stamp,)
+
+$(ECO_SRC)/patched.ok: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/design.json $@
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/patched.ok ;
+
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+$(ECO_SYNTH)/inputs.sha256: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl flow/settings.tcl $(SRAM_LIBERTY) FORCE
+	$(call stamp,$(UNITS))
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha256
+	$(call run,SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_UNITS="$(UNITS)" \
+	    SYNTH_PARAMETERS= SYNTH_OUT=$(ECO_SYNTH) $(SYNTHESIZE),$(ECO_SYNTH)/synth.log)
+
+# the registers whose next state differs between the start's netlist and the new one, and their cones; the scan
+# outputs are tied low in the RTL and driven by the chains in the layout
+$(ECO_PNR)/cones.tcl: $(ECO_START).v $(ECO_SYNTH)/$(TOP).v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	$(call run,$(PYTHON) scripts/eco_cones.py --start $(ECO_START).v --new $(ECO_SYNTH)/$(TOP).v \
+	    --lef $(filter-out %_tech.lef,$(GDS_LEF)) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --inserted 'u_pad_scan_out_*' --output $@,$(ECO_PNR)/cones.log)
+
+eco-layout: $(ECO_PNR)/7_eco.odb
+
+$(ECO_PNR)/7_eco.sha256: $(ECO_START).odb $(ECO_PNR)/cones.tcl $(BASE_PNR)/scan_chains_cts.txt $(MODE_SDC) \
+        flow/eco_functional.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
+	$(call stamp,$(THREADS))
+
+$(ECO_PNR)/7_eco.odb: $(ECO_PNR)/7_eco.sha256
+	$(call run,DATABASE=$(ECO_START).odb CONES=$(ECO_PNR)/cones.tcl MODE_SDC="$(MODE_SDC)" \
+	    SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) SCAN_CHAINS_START=$(BASE_PNR)/scan_chains_cts.txt \
+	    SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt REPORTS=$(ECO_PNR)/reports RESULT=$@ \
+	    $(LAYOUT) flow/eco_functional.tcl,$(ECO_PNR)/7_eco.log)
+
+# the final database, DEF, netlist and GDS of the ECO through the same rules as the chip's
+eco-final: $(ECO_PNR)/7_eco.odb
+	$(MAKE) PNR=$(ECO_PNR) GDS=$(ECO)/gds ROUTED_STAGE=7_eco $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds \
+	    $(ECO_PNR)/6_final.v
+
+# the patched bench on the patched RTL
+eco-bench: $(ECO_SRC)/patched.ok
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+
+# the whole sign-off of release 1.2: release 1.1's database, the ECO to its GDS, the own simulations on the ECO's
+# netlist with the patched RTL, the command's every check on the ECO configuration, and the same reports as 1.1
+ECO_CHECKS := CHECKS=$(ECO)/checks RTL="$(ECO_RTL)" LATENCY_NETLIST=$(ECO_PNR)/6_final.v SCAN_NETLIST=$(ECO_PNR)/6_final.v \
+    XCHECK_NETLIST=$(ECO_PNR)/6_final.v SCAN_CHAIN_FILE=$(ECO_PNR)/scan_chains.txt
+ECO_REPORTS := PNR=$(ECO_PNR) GDS=$(ECO)/gds ROUTED_STAGE=7_eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SPEF_SLOW=$(ECO_SPEF_SLOW) \
+    SPEF_FAST=$(ECO_SPEF_FAST) FINAL_SYNTH_NETLIST=$(ECO_SYNTH)/$(TOP).v
+
+signoff: final eco-final
+	$(MAKE) check-floorplan
+	$(MAKE) checks $(ECO_CHECKS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); status=$$?; \
+	    $(MAKE) dc-current CHECKS=$(ECO)/checks IR_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
+	    $(MAKE) $(ECO_REPORTS) board-timing bank-paths hold-cells power-breakdown || status=1; \
+	    exit $$status
+
 clean:
-	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(GDS) $(VIEWS) $(SRAM_LIBERTY_DIR)
+	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(GDS) $(VIEWS) $(SRAM_LIBERTY_DIR) $(ECO)
 
 FORCE:
 
@@ -300,9 +388,13 @@ include tests/checks.mk
 # continuous integration: sources, bench and the flow through placement
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-eco
 
-ci: ci-function place check-floorplan equiv ci-early latency
+ci: ci-function ci-eco place check-floorplan equiv ci-early latency
+
+# the release 1.2 patches applied to a copy, and its bench
+ci-eco: $(ECO_SRC)/patched.ok
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function
@@ -310,13 +402,13 @@ ci-function:
 ci-early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
 
-# the whole sign-off: the chip from synthesis to its final GDS, the own simulations on the final netlist,
-# the command's every check, the grid's current density from its drop analysis and the board timing on its
-# extraction. A failing run still gets the last two, and fails the target after them.
+# the whole sign-off of release 1.1: the chip from synthesis to its final GDS, the own simulations on the final
+# netlist, the command's every check, the grid's current density from its drop analysis and the board timing on
+# its extraction. A failing run still gets the last two, and fails the target after them.
 FINAL_NETLIST := $(PNR)/6_final.v
-.PHONY: signoff
+.PHONY: signoff signoff-1.1
 
-signoff: final $(FINAL_NETLIST)
+signoff-1.1: final $(FINAL_NETLIST)
 	$(MAKE) check-floorplan
 	$(MAKE) checks LATENCY_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) \
 	    SCAN_CHAIN_FILE=$(PNR)/scan_chains_cts.txt

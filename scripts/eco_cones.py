@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import random
+import re
+import sys
+
+sys.setrecursionlimit(200000)
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+CONSTANT = re.compile(r"1'b([01])")
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+TIE_CELLS = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
+
+
+def output_pins(lef_files):
+    outputs = {}
+    for lef in lef_files:
+        macro = None
+        pin = None
+        for line in open(lef):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs.setdefault(macro, set())
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return outputs
+
+
+def cell_functions(liberty):
+    """Output functions of the combinational cells, as Python expressions over the input pins."""
+    functions = {}
+    cell = None
+    pin = None
+    for line in open(liberty):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin:
+            text = match.group(1)
+            if re.search(r"IQ|int_", text):
+                continue
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b0\b", "0", re.sub(r"\b1\b", "MASK", expression))
+            functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}.{pin}", "eval")
+    return functions
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text
+
+
+def leaf_value(key):
+    return random.Random(key).getrandbits(WIDTH)
+
+
+class Netlist:
+    def __init__(self, path, outputs, functions):
+        text = open(path).read()
+        body = text[text.index(");") + 2:]
+        self.cells = {}
+        self.driver = {}
+        for master, name, connections in INSTANCE.findall(body):
+            if master in ("module", "input", "output", "wire"):
+                continue
+            name = net_name(name)
+            pins = {}
+            for pin, net in CONNECTION.findall(connections):
+                net = net.strip()
+                if not net:
+                    continue
+                # a bus pin joined to a concatenation, most significant bit first
+                if net.startswith("{"):
+                    bits = [bit for bit in net.strip("{}").split(",") if bit.strip()]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = net_name(bit)
+                else:
+                    pins[pin] = net_name(net)
+            self.cells[name] = (master, pins)
+            if master not in outputs:
+                sys.exit(f"{path}: cell {master} of {name} is not in the LEF files")
+            for pin, net in pins.items():
+                if pin in outputs[master]:
+                    self.driver[net] = (name, pin)
+        self.outputs = outputs
+        self.functions = functions
+        self.values = {}
+
+    def is_leaf(self, master):
+        return master not in self.functions
+
+    def is_buffer(self, master):
+        return not self.is_leaf(master) and re.match(r"sg13g2_(buf|dlygate)", master)
+
+    def inputs(self, name):
+        master, pins = self.cells[name]
+        return {pin: net for pin, net in pins.items() if pin not in self.outputs[master]}
+
+    def value(self, net):
+        """The net's response to random values on every register, macro, pad and port."""
+        if net in self.values:
+            return self.values[net]
+        constant = CONSTANT.fullmatch(net)
+        if constant:
+            result = MASK if constant.group(1) == "1" else 0
+        elif net not in self.driver:
+            result = leaf_value("port:" + net)
+        else:
+            name, pin = self.driver[net]
+            master, pins = self.cells[name]
+            if self.is_leaf(master):
+                if pin == "Q_N":
+                    result = ~leaf_value(name) & MASK
+                elif pin == "Q":
+                    result = leaf_value(name)
+                else:
+                    result = leaf_value(name + ":" + pin)
+            else:
+                values = {p: self.value(n) for p, n in self.inputs(name).items()}
+                values["MASK"] = MASK
+                result = eval(self.functions[master][pin], {}, values) & MASK
+        self.values[net] = result
+        return result
+
+
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="netlist of the layout that the ECO starts from")
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="cells whose inputs the layout drives from structures added after synthesis")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    outputs = output_pins(args.lef)
+    functions = cell_functions(args.liberty)
+    old = Netlist(args.start, outputs, functions)
+    new = Netlist(args.new, outputs, functions)
+
+    # nets are compared by their response to the same random values on registers, macros, pads and ports, since
+    # synthesis restructures logic that did not change and the layout's repairs restructure it again. The
+    # equivalence check of the patched layout is the proof; the responses only choose what to copy.
+    old_logic = {}
+    for net in sorted(old.driver):
+        old_logic.setdefault(old.value(net), []).append(net)
+
+    # registers, macros and pads whose inputs respond differently from the layout's, or which are new
+    changed = []
+    added_leaves = []
+    for name, (master, pins) in sorted(new.cells.items()):
+        if not new.is_leaf(master) or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.inserted):
+            continue
+        if name not in old.cells:
+            added_leaves.append(name)
+            continue
+        old_inputs = old.inputs(name)
+        for pin, net in sorted(new.inputs(name).items()):
+            if pin not in old_inputs or new.value(net) != old.value(old_inputs[pin]):
+                changed.append((name, pin, net))
+    added = set(added_leaves)
+
+    # the cones, down to constants, the new registers and what the layout already has
+    gates = {}
+
+    # a constant only where synthesis drew one: a response that stays at 0 or 1 may be a rare event
+    def constant(net):
+        literal = CONSTANT.fullmatch(net)
+        if literal:
+            return literal.group(1)
+        if net in new.driver and new.cells[new.driver[net][0]][0] in TIE_CELLS:
+            return TIE_CELLS[new.cells[new.driver[net][0]][0]]
+        return None
+
+    def reference(net):
+        value = new.value(net)
+        if constant(net) is not None:
+            return ["const", constant(net)]
+        if net in new.driver and new.driver[net][0] in added:
+            name, pin = new.driver[net]
+            return ["added", database_name(name), pin]
+        # every net of the layout that carries it, buffered copies and delayed ones included
+        if value in old_logic and value not in (0, MASK):
+            return ["nets", [database_name(name) for name in old_logic[value]]]
+        if net not in new.driver:
+            sys.exit(f"cone reaches port net {net}, which the layout lacks")
+        name, pin = new.driver[net]
+        master, pins = new.cells[name]
+        if new.is_leaf(master):
+            sys.exit(f"cone reaches {name}, which the layout lacks")
+        if new.is_buffer(master):
+            return reference(list(new.inputs(name).values())[0])
+        if name not in gates:
+            eco_name = "eco_" + re.sub(r"\W+", "_", name).strip("_")
+            gates[name] = [eco_name, master, {pin: ["output", eco_name + "_" + pin]}]
+            for input_pin, input_net in sorted(new.inputs(name).items()):
+                gates[name][2][input_pin] = reference(input_net)
+        return ["net", gates[name][2][pin][1]]
+
+    roots = [(database_name(name), pin, reference(net)) for name, pin, net in changed]
+    new_leaves = []
+    for name in added_leaves:
+        master, pins = new.cells[name]
+        connections = {pin: ["output", "eco_" + re.sub(r"\W+", "_", name).strip("_") + "_" + pin]
+                       for pin in pins if pin in outputs[master]}
+        for pin, net in sorted(new.inputs(name).items()):
+            connections[pin] = reference(net)
+            # the clock and reset come from the tree leaves of the registers that share them
+            if pin in ("CLK", "RESET_B"):
+                siblings = sorted(other for other, (other_master, other_pins) in new.cells.items()
+                                  if other not in added and other_pins.get(pin) == net)
+                connections[pin] = ["siblings", [database_name(other) for other in siblings]]
+        new_leaves.append((database_name(name), master, connections))
+
+    def tcl(items):
+        return "{" + " ".join(tcl(item) if isinstance(item, (list, tuple)) else "{" + str(item) + "}"
+                              for item in items) + "}"
+
+    with open(args.output, "w") as out:
+        out.write("# generated by scripts/eco_cones.py from the start layout's netlist and the new synthesized netlist\n")
+        out.write(f"# {len(changed)} register inputs changed, {len(added_leaves)} registers added, "
+                  f"{len(gates)} gates in their cones\n")
+        out.write("set eco_roots " + tcl([[n, p, r] for n, p, r in roots]) + "\n")
+        out.write("set eco_registers " + tcl([[n, m, [[p, c] for p, c in sorted(conn.items())]]
+                                              for n, m, conn in new_leaves]) + "\n")
+        out.write("set eco_gates " + tcl([[g[0], g[1], [[p, c] for p, c in sorted(g[2].items())]]
+                                          for g in gates.values()]) + "\n")
+    print(f"register inputs changed: {len(changed)}")
+    for name, pin, reference_ in roots:
+        print(f"  {name} {pin} {reference_}")
+    print(f"registers added: {len(added_leaves)}")
+    for name, master, connections in new_leaves:
+        print(f"  {name} {master} {connections}")
+    print(f"gates in the cones: {len(gates)}")
+    for gate in gates.values():
+        print(f"  {gate[0]} {gate[1]} {gate[2]}")
+
+
+if __name__ == "__main__":
+    main()
