@@ -295,7 +295,8 @@ $(EQUIV)/equiv.ok: $(EQUIV)/inputs.sha256
 
 # release 1.2: a functional ECO on the 1.1 layout. The patches in eco/ are applied to a copy of the RTL, model
 # and bench, the copy is synthesized with the same script and settings, and its changed registers' cones are
-# copied into the 1.1 final database
+# copied into the 1.1 final database. Sign-off reads a design's files from the project's root, so the copy's
+# design.json names them under the copy
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
@@ -321,6 +322,8 @@ $(ECO_SRC)/patched.ok: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/design.json $@
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	grep -q '"$(ECO_SRC)/tb/' $(ECO_SRC)/design.json
 	touch $@
 
 $(ECO_RTL): $(ECO_SRC)/patched.ok ;

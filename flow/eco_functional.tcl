@@ -504,18 +504,10 @@ proc place_repair_cells {} {
 
 route_changes eco_functional
 
-# antenna repair, as long as the check finds a net
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $reports/eco_functional_antennas_$round.rpt]
-    puts "antenna check $round: $violations nets"
-    if {$violations == 0} break
-    global_route -start_incremental
-    repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
-    place_repair_cells
-    route_changes eco_functional_antennas_$round
-}
-if {$violations != 0} {
-    error "antenna violations left after three rounds of repair"
+# the router mends antennas on the nets that it routes (jumpers and diodes), and a second repair on routed
+# wires would leave its jumpers unrouted, so the check must find none
+if {[check_antennas -report_file $reports/eco_functional_antennas.rpt] != 0} {
+    error "antenna violations after the incremental route"
 }
 
 # timing of the paths through the new cells and the touched nets, on the router's own extraction; the rest of
