@@ -311,7 +311,7 @@ ECO_SPEF_FAST := $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 BASE_PNR := $(BUILD)/pnr
 ECO_START := $(BASE_PNR)/6_final
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-bench
+.PHONY: eco-source eco-synth eco-layout eco-final eco-picture eco-bench
 
 eco-source: $(ECO_SRC)/patched.ok
 
@@ -361,6 +361,12 @@ $(ECO_PNR)/7_eco.odb: $(ECO_PNR)/7_eco.sha256
 eco-final: $(ECO_PNR)/7_eco.odb
 	$(MAKE) PNR=$(ECO_PNR) GDS=$(ECO)/gds ROUTED_STAGE=7_eco $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds \
 	    $(ECO_PNR)/6_final.v
+
+# the changed area with the ECO's cells marked, which needs the viewer's own session to mark them
+eco-picture: $(ECO_PNR)/eco_area.png
+
+$(ECO_PNR)/eco_area.png: $(ECO_PNR)/6_final.def flow/picture_eco.tcl
+	$(call run,DEF=$< RESULT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture_eco.tcl,$(ECO_PNR)/eco_picture.log)
 
 # the patched bench on the patched RTL
 eco-bench: $(ECO_SRC)/patched.ok

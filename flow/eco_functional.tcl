@@ -60,8 +60,10 @@ proc distance {x1 y1 x2 y2} {
 set new_cells {}
 set deferred {}
 set anchors [dict create]
+set units [dict create]
 foreach cell [concat $eco_registers $eco_gates] {
-    lassign $cell name master connections
+    lassign $cell name master connections unit
+    dict set units $name $unit
     if {[dict exists $scan_flop_twins $master]} {
         set master [dict get $scan_flop_twins $master]
     }
@@ -212,9 +214,58 @@ foreach row [$block getRows] {
 set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# the floorplan's fences: a new cell of a unit that has one stands inside it and joins it, and any other
+# new cell stands outside every fence
+set fences {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $region]
+    }
+}
+set unit_regions [dict create]
+foreach inst [$block getInsts] {
+    set region [$inst getRegion]
+    if {$region eq "NULL"} continue
+    set unit [join [lrange [split [$inst getName] .] 0 end-1] .]
+    if {![dict exists $unit_regions $unit]} {
+        dict set unit_regions $unit $region
+    }
+}
+
+proc cell_region {inst} {
+    global units unit_regions
+    set unit [expr {[dict exists $units [$inst getName]] ? [dict get $units [$inst getName]] : ""}]
+    if {[dict exists $unit_regions $unit]} {
+        return [dict get $unit_regions $unit]
+    }
+    return NULL
+}
+
+proc fence_allows {region x0 y0 x1 y1} {
+    foreach fence $::fences {
+        lassign $fence fx0 fy0 fx1 fy1 fence_region
+        set inside [expr {$x0 >= $fx0 && $x1 <= $fx1 && $y0 >= $fy0 && $y1 <= $fy1}]
+        set overlaps [expr {$x0 < $fx1 && $x1 > $fx0 && $y0 < $fy1 && $y1 > $fy0}]
+        if {$region ne "NULL" && $fence_region eq $region && $inside} {
+            return 1
+        }
+        if {$region eq "NULL" && $overlaps} {
+            return 0
+        }
+    }
+    return [expr {$region eq "NULL"}]
+}
+
 proc place_in_fill {inst target_x target_y} {
-    global rows row_orients site_dbu row_dbu block
+    global rows row_orients site_dbu row_dbu block fences
     set width [[$inst getMaster] getWidth]
+    set region [cell_region $inst]
+    set edges {}
+    foreach fence $fences {
+        if {[lindex $fence 4] eq $region} {
+            lappend edges [lindex $fence 0] [expr {[lindex $fence 2] - $width}]
+        }
+    }
     set best {}
     foreach y [dict keys $rows] {
         if {abs($y - $target_y) > 40 * $row_dbu} continue
@@ -236,12 +287,14 @@ proc place_in_fill {inst target_x target_y} {
         foreach run $runs {
             lassign $run x0 x1
             if {$x1 - $x0 < $width} continue
-            set x [expr {$target_x - $width / 2}]
-            set x [expr {max($x0, min($x1 - $width, $x))}]
-            set x [expr {$x0 + (($x - $x0) / $site_dbu) * $site_dbu}]
-            set cost [expr {abs($x + $width / 2 - $target_x) + abs($y + $row_dbu / 2 - $target_y)}]
-            if {![llength $best] || $cost < [lindex $best 0]} {
-                set best [list $cost $x $y]
+            foreach x [list [expr {$target_x - $width / 2}] $x0 [expr {$x1 - $width}] {*}$edges] {
+                set x [expr {max($x0, min($x1 - $width, $x))}]
+                set x [expr {$x0 + (($x - $x0) / $site_dbu) * $site_dbu}]
+                if {![fence_allows $region $x $y [expr {$x + $width}] [expr {$y + $row_dbu}]]} continue
+                set cost [expr {abs($x + $width / 2 - $target_x) + abs($y + $row_dbu / 2 - $target_y)}]
+                if {![llength $best] || $cost < [lindex $best 0]} {
+                    set best [list $cost $x $y]
+                }
             }
         }
     }
@@ -273,6 +326,9 @@ proc place_in_fill {inst target_x target_y} {
     $inst setOrient [dict get $row_orients $y]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {$region ne "NULL"} {
+        $region addInst $inst
+    }
     dict set rows $y $kept
     return [list $taken $gaps $y]
 }
@@ -305,9 +361,10 @@ proc place_cell {inst x y} {
     lassign [place_in_fill $inst [expr {int($x)}] [expr {int($y)}]] taken gaps row_y
     lappend ::fills_removed {*}$taken
     fill_gaps $gaps $row_y
-    puts [format "placed %s (%s) at %.2f %.2f, target %.2f %.2f, in place of %s" [$inst getName] \
+    set region [$inst getRegion]
+    puts [format "placed %s (%s) at %.2f %.2f, target %.2f %.2f, region %s, in place of %s" [$inst getName] \
         [[$inst getMaster] getName] {*}[lmap value [$inst getLocation] {expr {$value / 1000.0}}] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}] $taken]
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$region eq "NULL" ? "none" : [$region getName]}] $taken]
 }
 
 foreach inst $new_cells {
@@ -492,10 +549,21 @@ proc route_changes {stage} {
 
 # cells that a repair added go into fill beside the place that the repair gave them
 proc place_repair_cells {} {
-    global block start_cells new_cells fill_masters
+    global block start_cells new_cells fill_masters units
     foreach inst [$block getInsts] {
         if {[dict exists $start_cells [$inst getName]] || [lsearch -exact $new_cells $inst] >= 0} continue
         if {[[$inst getMaster] getName] in $fill_masters || [string match eco_fill_* [$inst getName]]} continue
+        # a repair cell joins the unit of the first cell on its nets that stands in a fence
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [dict exists $units [$inst getName]]} continue
+            foreach other [[$iterm getNet] getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [$neighbour getRegion] ne "NULL"} {
+                    dict set units [$inst getName] [join [lrange [split [$neighbour getName] .] 0 end-1] .]
+                    break
+                }
+            }
+        }
         place_cell $inst {*}[$inst getLocation]
         lappend new_cells $inst
     }

@@ -196,6 +196,10 @@ def main():
             return TIE_CELLS[new.cells[new.driver[net][0]][0]]
         return None
 
+    # the hierarchy that a cell belongs to, which gives its place in the floorplan's unit regions
+    def unit(name):
+        return database_name(".".join(name.split(".")[:-1]))
+
     def reference(net):
         value = new.value(net)
         if constant(net) is not None:
@@ -216,7 +220,7 @@ def main():
             return reference(list(new.inputs(name).values())[0])
         if name not in gates:
             eco_name = "eco_" + re.sub(r"\W+", "_", name).strip("_")
-            gates[name] = [eco_name, master, {pin: ["output", eco_name + "_" + pin]}]
+            gates[name] = [eco_name, master, {pin: ["output", eco_name + "_" + pin]}, unit(name)]
             for input_pin, input_net in sorted(new.inputs(name).items()):
                 gates[name][2][input_pin] = reference(input_net)
         return ["net", gates[name][2][pin][1]]
@@ -234,7 +238,7 @@ def main():
                 siblings = sorted(other for other, (other_master, other_pins) in new.cells.items()
                                   if other not in added and other_pins.get(pin) == net)
                 connections[pin] = ["siblings", [database_name(other) for other in siblings]]
-        new_leaves.append((database_name(name), master, connections))
+        new_leaves.append((database_name(name), master, connections, unit(name)))
 
     def tcl(items):
         return "{" + " ".join(tcl(item) if isinstance(item, (list, tuple)) else "{" + str(item) + "}"
@@ -245,19 +249,19 @@ def main():
         out.write(f"# {len(changed)} register inputs changed, {len(added_leaves)} registers added, "
                   f"{len(gates)} gates in their cones\n")
         out.write("set eco_roots " + tcl([[n, p, r] for n, p, r in roots]) + "\n")
-        out.write("set eco_registers " + tcl([[n, m, [[p, c] for p, c in sorted(conn.items())]]
-                                              for n, m, conn in new_leaves]) + "\n")
-        out.write("set eco_gates " + tcl([[g[0], g[1], [[p, c] for p, c in sorted(g[2].items())]]
+        out.write("set eco_registers " + tcl([[n, m, [[p, c] for p, c in sorted(conn.items())], u]
+                                              for n, m, conn, u in new_leaves]) + "\n")
+        out.write("set eco_gates " + tcl([[g[0], g[1], [[p, c] for p, c in sorted(g[2].items())], g[3]]
                                           for g in gates.values()]) + "\n")
     print(f"register inputs changed: {len(changed)}")
     for name, pin, reference_ in roots:
         print(f"  {name} {pin} {reference_}")
     print(f"registers added: {len(added_leaves)}")
-    for name, master, connections in new_leaves:
-        print(f"  {name} {master} {connections}")
+    for name, master, connections, hierarchy in new_leaves:
+        print(f"  {name} {master} in {hierarchy} {connections}")
     print(f"gates in the cones: {len(gates)}")
     for gate in gates.values():
-        print(f"  {gate[0]} {gate[1]} {gate[2]}")
+        print(f"  {gate[0]} {gate[1]} in {gate[3]} {gate[2]}")
 
 
 if __name__ == "__main__":
