@@ -311,7 +311,7 @@ ECO_SPEF_FAST := $(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 BASE_PNR := $(BUILD)/pnr
 ECO_START := $(BASE_PNR)/6_final
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-picture eco-bench
+.PHONY: eco-source eco-synth eco-layout eco-final eco-paths eco-picture eco-bench
 
 eco-source: $(ECO_SRC)/patched.ok
 
@@ -361,6 +361,15 @@ $(ECO_PNR)/7_eco.odb: $(ECO_PNR)/7_eco.sha256
 eco-final: $(ECO_PNR)/7_eco.odb
 	$(MAKE) PNR=$(ECO_PNR) GDS=$(ECO)/gds ROUTED_STAGE=7_eco $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds \
 	    $(ECO_PNR)/6_final.v
+
+# the worst paths through the ECO's cells and rerouted nets, on sign-off's extraction of the ECO's layout
+eco-paths: $(ECO_PNR)/eco_paths.txt
+
+$(ECO_PNR)/eco_paths.txt: $(ECO_PNR)/6_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(MODE_SDC) flow/report_eco_paths.tcl \
+        $(FLOW_COMMON)
+	@rm -f $(ECO_PNR)/eco_paths_paths.rpt
+	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
+	    CHANGES=$(ECO_PNR)/reports/eco_functional_changes.txt RESULT=$@ $(LAYOUT) flow/report_eco_paths.tcl,$(ECO_PNR)/eco_paths.log)
 
 # the changed area with the ECO's cells marked, which needs the viewer's own session to mark them
 eco-picture: $(ECO_PNR)/eco_area.png
