@@ -1,7 +1,7 @@
 NEATH-VFB design review
 =======================
 
-The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements.
+The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements. Rows M1 to M12 and E1 to E6 come from the later changes below.
 
 A row is closed when the test or run in its last column passes on the present design. Testbench runs are named as in ``tb/README.rst``, the project's own checks by their make target, and flow runs by their run record in ``runs/``. All eleven testbench runs pass. Every row of the first table is closed. R2 and S4 rest on sign-off's slack check of the routed chip, whose other layout checks still have open items (``signoff/pending``).
 
@@ -251,4 +251,58 @@ The testbench passes on the changed RTL (16 of 16 items of sign-off's bench chec
      - none
      - No fault.
      - The flow's constraint check after placement passes in both modes, and sign-off's sdc, constrained, exceptions and slack (39 of 39) checks pass in run signoff-closure
+     - closed
+
+Record interrupt (release 1.2)
+------------------------------
+
+Release 1.2 adds ``IRQ_STATUS`` bit 4, set each time a record's second beat is taken, and its enable in ``IRQ_ENABLE`` bit 4, as a functional ECO on the layout of release 1.1. The change to NEATH-VFB interface and the RTL patch were worked through by a reviewer who wrote neither, with the requests that meet on these registers: a set and a clear in one cycle, the detection reset and ``rst_n`` in mid-record, a read of ``IRQ_STATUS`` while a record is taken, and ``irq`` against bits 0 to 3. The reviewer's own directed simulation of the patched core swept each collision over the clock phases and found the RTL doing what the text says in every case. Rows E1 to E6 are the faults found in the text and in the verification of the change. Each fix is in NEATH-VFB interface, sections Registers and Requests that meet, or in the release 1.2 bench, whose runs are named in ``tb/README.rst`` of the patched copy.
+
+The cases that gave no fault were a write of ``0x0010`` or ``0x000F`` swept over 7 cycles each side of the set, the detection reset after a first beat with the second beat waiting and while bit 4 is set, the detection reset at 16 phases of a stream at the full rate, ``rst_n`` low during a write frame with a second beat waiting, a read of ``IRQ_STATUS`` against a set at 33 phases, ``irq`` from the set, an enable and a clear (one ``clk`` cycle, as for bits 0 to 3), 400 records at one every four ``clk`` cycles, the widths of both registers, and ``irq`` in test mode, which stays a register clocked by ``clk`` and reset by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 26 6
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - E1
+     - The ECO carried only the RTL patch. The 1.1 bench on the patched RTL stops in ``registers`` with ``IRQ_ENABLE reads 0x001f, expected 0x000f`` and in ``reset_detect`` with ``IRQ_STATUS reads 0x0018, expected 0x0008``, and nothing compares bit 4 with the text.
+     - high
+     - The release 1.2 model and bench patches, written from the interface by an author who wrote no RTL: both fields are five bits wide in the model, bit 4 is compared in every read of the eleven 1.1 runs, and the new run ``irq_record`` checks the bit's cases.
+     - The bench check of the ECO configuration passes all twelve runs. Eleven altered copies of the RTL, listed in the patched ``tb/README.rst``, each fail at least one run.
+     - closed
+   * - E2
+     - The set was defined only as the cycle in which ``RECORDS`` counts. A write that clears ``RECORDS`` at that edge loses the count, so the text left bit 4 unset while the RTL sets it, and the text gave no delay from the pins to ``irq``.
+     - low
+     - The text defines the set edge from the rising edge of ``det_clk`` that takes the second beat, says that a ``RECORDS`` clear at that edge still sets the bit, and gives ``irq`` two ``clk`` cycles after that ``det_clk`` edge.
+     - ``irq_record`` requires ``irq`` two cycles after every take, so an RTL that sets the bit one cycle late fails. A ``RECORDS`` clear at the set edge is not driven by the bench, and stands on the reviewer's sweep alone.
+     - closed
+   * - E3
+     - The row for a write of 1 to bit 4 against a record named a ``clk`` cycle, which a host or a pin-level bench cannot aim at: a write lands three or four ``clk`` edges after its last ``spi_sck`` edge.
+     - low
+     - The row gives the outcome at the pins: a second beat taken no later than one ``clk`` cycle after the rising edge of ``spi_sck`` of the write's last data bit is cleared, one taken more than three cycles after it keeps the bit, and between the two either outcome is allowed.
+     - ``irq_record`` sweeps the second beat against the write and holds each trial to both bounds. A copy in which the clearing write wins and one in which a record set just before the landing loses the write both fail.
+     - closed
+   * - E4
+     - "When the detection reset came" had two readings. A ``CTRL`` write of the detection reset can land while the port still takes a second beat one cycle later, which counts and sets bit 4 in 5 of 16 phases.
+     - low
+     - The text says that a record whose second beat is taken before ``det_valid`` falls counts and sets the bit, even after ``CTRL`` bit 3 reads 1, and that a half record by then is lost and sets nothing.
+     - ``irq_record`` takes a first beat, applies the detection reset with bit 4 set and with it clear, and fails any change of ``irq``; a copy in which the detection reset clears the bit fails. The landing of the reset within a beat is not swept by the bench.
+     - closed
+   * - E5
+     - A host that reads ``IRQ_STATUS``, then writes back the value it read, clears a set made by a record taken between the read and the write. ``irq`` then stays low while ``RECORDS`` has risen by two.
+     - medium
+     - The text tells the host to clear bit 4 before it reads ``RECORDS``, since a record counted after the clear sets the bit again, and that ``RECORDS``, not the number of interrupts, gives the count.
+     - ``irq_record``'s workload part runs such a host at random phase and checks every record on ``irq``, every read of bit 4 against ``irq``, and ``RECORDS`` against the sets seen.
+     - closed
+   * - E6
+     - Host software written for 1.1 that writes ``0xFFFF`` to ``IRQ_ENABLE``, as the 1.1 bench itself does, gets ``irq`` from every record on 1.2 and never clears it.
+     - low
+     - The text asks the host to write 0 to unused bits and says that 1.1 software must leave bit 4 of ``IRQ_ENABLE`` at 0. NEATH-VFB integration notes give the change for the board.
+     - ``irq_record`` checks that ``irq`` stays low with ``IRQ_ENABLE`` at ``0x000F`` while bit 4 is set. The old software itself is outside the bench.
      - closed
