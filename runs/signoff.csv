@@ -13,3 +13,17 @@ neath_vfb,setup_slack_ns,0.344418
 neath_vfb,synth_cells,52046
 neath_vfb,timed_endpoints,64708
 neath_vfb,wire_length_um,6.23607e+06
+neath_vfb_eco,bench_line_cycles,128
+neath_vfb_eco,cell_area_um2,1.20406e+06
+neath_vfb_eco,core_area_um2,5.7683e+06
+neath_vfb_eco,die_area_um2,1.00298e+07
+neath_vfb_eco,excepted_endpoints,17947
+neath_vfb_eco,exceptions,16
+neath_vfb_eco,hold_slack_ns,0.026296
+neath_vfb_eco,max_delays_ns,48.474
+neath_vfb_eco,period_ns,8.474
+neath_vfb_eco,power_mw,66.3434
+neath_vfb_eco,setup_slack_ns,0.344084
+neath_vfb_eco,synth_cells,52080
+neath_vfb_eco,timed_endpoints,64722
+neath_vfb_eco,wire_length_um,6.23863e+06
