@@ -3,6 +3,17 @@ NEATH-VFB integration notes
 
 NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 7aadc79 (run record signoff-1.1) unless a row names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1 with one functional ECO: ``IRQ_STATUS`` bit 4, set each time a record's second beat is taken at the detection port, and its enable in ``IRQ_ENABLE`` bit 4 (NEATH-VFB interface, section Registers). Fourteen logic cells were added inside the floorplan's fence of the SPI target and the registers, in place of fill cells, seven gates left without loads were taken out, and 56 signal nets were routed again; no pad, pin, board net or supply changed and no other cell moved or changed size, and the outline, pad ring, bond list, clocks and supply grid are those of release 1.1 (run record signoff-1.2). What changes for the board and its software:
+
+- ``irq`` has one more source. With ``IRQ_ENABLE`` bit 4 at 1 it rises two ``clk`` cycles after the rising edge of ``det_clk`` that takes a record's second beat. It stays an asynchronous level from the same pad, with no entry in the board timing sheet.
+- Software written for release 1.1 must leave ``IRQ_ENABLE`` bit 4 at 0, or every record raises ``irq``; a host that uses the bit clears it before it reads ``RECORDS`` (NEATH-VFB interface, section Registers).
+- Scan chain 3 is two registers longer (section Scan below). The tester's pattern for that chain changes; the other chains do not.
+
+The board timing sheet, the pad and bond list, the power grid figures and the floorplan note below hold for release 1.2: the sheet's figures on the release 1.2 layout are within 1 ps of those given, the largest change being on ``spi_cs_n``, ``spi_mosi`` and ``scan_en``, and the workload power is 66.34 mW against 66.33 mW, with the same static drop (run record signoff-1.2). The hand-off views of ``make views`` were written on the release 1.1 layout and were not written again for 1.2. The frozen check of sign-off shows the ports, pins and outline unchanged, but the timing models were not compared with the release 1.2 layout.
+
 Die
 ---
 
@@ -558,11 +569,11 @@ The tester holds ``test_mode`` at 1 and shifts all four chains at once at 25 MHz
    * - 3
      - 34
      - 38
-     - 2605
+     - 2607 (2605 in release 1.1)
      - 22
-     - 2604
+     - 2606 (2604 in release 1.1)
 
-The figures are those of the final netlist of run signoff-1.1, checked by the scan shift simulation (``make scan-shift``) on that netlist.
+The figures are those of the release 1.2 netlist of run signoff-1.2, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. The ECO put the two new registers, ``irq_enable[4]`` and ``irq_status[4]``, into chain 3 after ``u_core.u_engine.u_sequencer.pass_elapsed[0]``, away from its scan-in end; the other three chains are those of release 1.1 (run signoff-1.1).
 
 Floorplan note
 --------------
