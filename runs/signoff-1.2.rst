@@ -1,13 +1,15 @@
 Whole sign-off of release 1.2
 =============================
 
-``make signoff`` ran on a fresh clone of commit 6919176 with an empty ``build/``, at eight threads:
+``make signoff`` ran on a fresh clone of commit 9921099 with an empty ``build/``, at eight threads:
 
 ::
 
    make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-It rebuilt release 1.1 from synthesis to its filled GDS, applied the patches of ``eco/`` to a copy, synthesized the copy, ran the functional ECO (``flow/eco_functional.tcl``) on the 1.1 final database and wrote the ECO's GDS through the same rules, then ran the floorplan check, the own simulations on the ECO's netlist, the sign-off command on ``signoff/neath_vfb_eco.toml``, and the DC current check, board timing, bank paths, hold cell count and power breakdown of the ECO's layout. The whole target took 86 minutes, 12 of them to the ECO's GDS and 66 in the sign-off command. ``make eco-paths`` (added in commit f46ab42) ran on the same build afterwards, and ``make eco-picture`` on a development build whose ECO DEF is byte for byte this run's.
+It rebuilt release 1.1 from synthesis to its filled GDS, applied the patches of ``eco/`` to a copy, synthesized the copy, ran the functional ECO (``flow/eco_functional.tcl``) on the 1.1 final database and wrote the ECO's GDS through the same rules, then ran the floorplan check, the own simulations on the ECO's netlist, the sign-off command on ``signoff/neath_vfb_eco.toml``, and the DC current check, board timing, bank paths, hold cell count and power breakdown of the ECO's layout. The whole target took 45 minutes, 7 of them to the ECO's GDS and 37 in the sign-off command. The release bars ran on this build right after it (run record release-1.2).
+
+A first whole run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 6919176 on an earlier machine of the same kind, took 86 minutes and gave the same verdict, the same figures and the same four files below; it wrote the ECO configuration's rows of ``runs/signoff.csv``, and this run wrote them again unchanged. The commits from 6919176 to 9921099 add ``make eco-paths`` and records, none of which the build reads. ``make eco-paths`` ran on the build of that first run, and ``make eco-picture`` on a development build whose ECO DEF is byte for byte this run's.
 
 .. image:: eco-1.2.png
    :width: 480
@@ -15,28 +17,30 @@ It rebuilt release 1.1 from synthesis to its filled GDS, applied the patches of 
 Release 1.1 rebuilt
 -------------------
 
-The 1.1 final DEF and GDS of this build are byte for byte those of run signoff-1.1: sha256 b4308097... for ``build/pnr/6_final.def`` and 9bd204f7... for ``build/pnr/6_final.gds``. A second clone of the same commit built ``make final eco-final`` on its own, and gave the same two files and the same ECO DEF (a061819f...) and GDS (9964d33b...).
+The 1.1 final DEF and GDS of this build are byte for byte those of run signoff-1.1: sha256 b4308097... for ``build/pnr/6_final.def`` and 9bd204f7... for ``build/pnr/6_final.gds``. The ECO's DEF (a061819f...) and GDS (9964d33b...) are byte for byte those of the first run. A second clone of commit 6919176 on the earlier machine built ``make final eco-final`` on its own and gave the same four files, so three full builds from a clean checkout, on two machines, agree.
 
 Verdict
 -------
 
 ::
 
-   OPEN  electrical   15 of 19 items passed, 305 s
+   OPEN  electrical   15 of 19 items passed, 114 s
            fail slew/func/slow_1p08V_125C: 25 pins over; worst IO_BOND_u_pad_irq/pad 2.812 ns (at most 1.5), IO_BOND_u_pad_det_data_0/pad 2.812 ns (at most 1.5) [open: tool: ...]
            fail slew/func/typ_1p20V_25C: 25 pins over; worst IO_BOND_u_pad_irq/pad 1.835 ns (at most 1.5), IO_BOND_u_pad_det_data_0/pad 1.834 ns (at most 1.5) [open: tool: ...]
-   PASS  slack        39 of 39 items passed, 318 s
-   PASS  equiv        6 of 6 items passed, 372 s
-   PASS  rtl          6 of 6 items passed, 566 s
-   PASS  frozen       7 of 7 items passed, 648 s
+   PASS  slack        39 of 39 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  rtl          6 of 6 items passed, 217 s
+   PASS  frozen       7 of 7 items passed, 261 s
            note: placement: frozen.except allows 7 changes
            note: clock_tree: frozen.except allows 2 changes
-   PASS  drc          3 of 3 items passed, 3576 s
-   PASS  lvs          24 of 24 items passed, 3951 s
-   figures: ... cells_added=14 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=56 ...
+   PASS  drc          3 of 3 items passed, 1691 s
+   PASS  lvs          24 of 24 items passed, 2194 s
+   figures: bench_line_cycles=128 synth_cells=52080 ... cell_area_um2=1.2041e+06 wire_length_um=6.2386e+06 power_mw=66.343 period_ns=8.474 setup_slack_ns=0.34408 hold_slack_ns=0.026296 ...
    SIGNOFF OPEN neath_vfb_eco (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
 
-Every check passes but electrical, which stays open on the two tool rows of ``signoff/pending`` alone, the bond pads' pins on the board's 10 pF node, exactly as in release 1.1. The bench check ran the twelve runs of the patched bench (17 of 17 items), and mutants, coverage, gate-level simulation, equiv and rtl ran on the patched RTL. The own checks passed on the ECO's netlist: latency 5 cycles for every bank on RTL and netlist, the four-state reset in 222 samples on RTL and netlist, and the scan shift through 4 chains of 10,431 registers. ``make dc-current`` passed on 1,426,308 segments and vias.
+The frozen check's figures in ``report.json``: ``cells_added`` 14, ``cells_removed`` 7, ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 56.
+
+Every check passes but electrical, which stays open on the two tool rows of ``signoff/pending`` alone, the bond pads' pins on the board's 10 pF node, exactly as in release 1.1. The record check wrote the run's figures rather than compare them, as ``--record`` does; they equal the rows that the first run wrote, and the release run compares them (run record release-1.2). The tool rows were tried again on this build, with the bond pads' pins ``IO_BOND_u_pad_*/pad`` listed under ``[[timing.macro_pin]]`` in a scratch configuration outside the repository, and the electrical check again refused them (``IO_BOND_u_pad_det_clk/pad matches no macro or pad pin``, sign-off 1.6d). The bench check ran the twelve runs of the patched bench (17 of 17 items), and mutants, coverage, gate-level simulation, equiv and rtl ran on the patched RTL. The own checks passed on the ECO's netlist: latency 5 cycles for every bank on RTL and netlist, the four-state reset in 222 samples on RTL and netlist, and the scan shift through 4 chains of 10,431 registers. ``make dc-current`` passed on 1,426,308 segments and vias.
 
 The ECO's targets
 -----------------
@@ -130,7 +134,7 @@ The tightest hold path of the change is the scan link into ``irq_enable[4]`` fro
 
    * - figure
      - 1.1 (signoff-1.1, 7aadc79)
-     - 1.2 (this run, 6919176)
+     - 1.2 (this run, 9921099)
    * - setup slack, slow corner, func and shift
      - +0.935 ns, +0.344 ns
      - +0.930 ns, +0.344 ns
@@ -156,12 +160,12 @@ The tightest hold path of the change is the scan link into ``irq_enable[4]`` fro
      - 577, 3,517
      - 577, 3,517
 
-The func setup slack fell by 5 ps on the detection reset's recovery into ``det_data[15]``, a path that the ECO did not touch; the router's reroute of neighbouring nets changes its coupling. The board timing sheet moved by at most 1 ps, on ``spi_cs_n``, ``spi_mosi`` and ``scan_en``.
+The func setup slack fell by 5 ps on the detection reset's recovery into ``det_data[15]``, a path that none of the ECO's cells or destroyed wires is on; the router moved the wires of 12 neighbouring nets, and which of them changed this path was not traced. The board timing sheet moved by at most 1 ps, on ``spi_cs_n``, ``spi_mosi`` and ``scan_en``.
 
 What was not run or stays open
 ------------------------------
 
 - The chip is not signed off: the electrical check's two tool rows stay open, as in release 1.1.
-- The sign-off run's own record check had nothing to compare (``N/A``), since the ECO configuration had no rows in ``runs/signoff.csv`` before this run wrote them.
+- The sign-off run's own record check writes under ``--record`` and compares nothing (``N/A``); the comparison is the release run's.
 - The ECO's scoped timing repair and its branch for cells from repair were not exercised, as no touched path missed.
 - ``make views`` was not run on the ECO's layout; the hand-off views of ``make views`` are those of release 1.1.
