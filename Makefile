@@ -396,6 +396,11 @@ signoff: final eco-final
 	    $(MAKE) $(ECO_REPORTS) board-timing bank-paths hold-cells power-breakdown || status=1; \
 	    exit $$status
 
+# the hand-off views of release 1.2, written from the ECO's final database and sign-off's extraction of it after
+# make signoff, and read back as those of 1.1
+eco-views:
+	$(MAKE) $(ECO_REPORTS) VIEWS=$(ECO)/views views
+
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQUIV) $(GDS) $(VIEWS) $(SRAM_LIBERTY_DIR) $(ECO)
 
@@ -424,7 +429,7 @@ ci-early: $(PNR)/3_place.def
 # netlist, the command's every check, the grid's current density from its drop analysis and the board timing on
 # its extraction. A failing run still gets the last two, and fails the target after them.
 FINAL_NETLIST := $(PNR)/6_final.v
-.PHONY: signoff signoff-1.1
+.PHONY: signoff signoff-1.1 eco-views
 
 signoff-1.1: final $(FINAL_NETLIST)
 	$(MAKE) check-floorplan
