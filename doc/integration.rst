@@ -12,7 +12,7 @@ Release 1.2 is the layout of release 1.1 with one functional ECO: ``IRQ_STATUS``
 - Software written for release 1.1 must leave ``IRQ_ENABLE`` bit 4 at 0, or every record raises ``irq``; a host that uses the bit clears it before it reads ``RECORDS`` (NEATH-VFB interface, section Registers).
 - Scan chain 3 is two registers longer (section Scan below). The tester's pattern for that chain changes; the other chains do not.
 
-The board timing sheet, the pad and bond list, the power grid figures and the floorplan note below hold for release 1.2: the sheet's figures on the release 1.2 layout are within 1 ps of those given, the largest change being on ``spi_cs_n``, ``spi_mosi`` and ``scan_en``, and the workload power is 66.34 mW against 66.33 mW, with the same static drop (run record signoff-1.2). The hand-off views of ``make views`` were written on the release 1.1 layout and were not written again for 1.2. The frozen check of sign-off shows the ports, pins and outline unchanged, but the timing models were not compared with the release 1.2 layout.
+The board timing sheet, the pad and bond list, the power grid figures and the floorplan note below hold for release 1.2: the sheet's figures on the release 1.2 layout are within 1 ps of those given, the largest change being on ``spi_cs_n``, ``spi_mosi`` and ``scan_en``, and the workload power is 66.34 mW against 66.33 mW, with the same static drop (run record signoff-1.2). The hand-off views of release 1.2 come from ``make eco-views`` on the release 1.2 layout. Their abstract and mode constraints are the same files as those of release 1.1, and no arc at a pin of their timing models differs from 1.1's by more than 0.6 ps; the model's minimum period of ``clk`` at the slow corner is 5.4 ps longer (run record signoff-1.2, section Hand-off views).
 
 Die
 ---

@@ -162,10 +162,31 @@ The tightest hold path of the change is the scan link into ``irq_enable[4]`` fro
 
 The func setup slack fell by 5 ps on the detection reset's recovery into ``det_data[15]``, a path that none of the ECO's cells or destroyed wires is on; the router moved the wires of 12 neighbouring nets, and which of them changed this path was not traced. The board timing sheet moved by at most 1 ps, on ``spi_cs_n``, ``spi_mosi`` and ``scan_en``.
 
+Hand-off views
+--------------
+
+``make eco-views THREADS=8`` (added in commit 74d92e3, which adds only that target to the Makefile) ran on this build while the release run went on, and wrote and read back every view of the release 1.2 layout in 19 seconds:
+
+::
+
+   PASS abstract
+   PASS timing_slow_1p08V_125C_neath_vfb
+   PASS timing_slow_1p08V_125C_neath_vfb_power
+   PASS timing_fast_1p32V_m40C_neath_vfb
+   PASS timing_fast_1p32V_m40C_neath_vfb_power
+   PASS constraints_func
+   PASS constraints_shift
+   PASS damaged_abstract: refused for clk
+   PASS damaged_spef: refused for _0001_
+   PASS damaged_liberty: refused for clk
+   PASS damaged_sdc_port: refused for missing_port
+   PASS damaged_sdc_delay: refused for det_data[0]
+
+For a comparison, ``signoff run signoff/neath_vfb.toml --only parasitics`` and ``make views`` then wrote the release 1.1 views from the same build's 1.1 final database, whose DEF is byte for byte that of run signoff-1.1; all twelve read-backs passed as well. The abstract and both mode constraints are the same files in 1.1 and 1.2. Of the timing models' tables, 142 at the slow corner and 140 at the fast corner differ. The largest change at a pin is 0.59 ps (``spi_sck`` and ``spi_cs_n``, slow), and the model's minimum period of ``clk`` at the slow corner rises by 5.4 ps, from 7.539 to 7.545 ns, as the func setup slack falls by 5 ps.
+
 What was not run or stays open
 ------------------------------
 
 - The chip is not signed off: the electrical check's two tool rows stay open, as in release 1.1.
 - The sign-off run's own record check writes under ``--record`` and compares nothing (``N/A``); the comparison is the release run's.
 - The ECO's scoped timing repair and its branch for cells from repair were not exercised, as no touched path missed.
-- ``make views`` was not run on the ECO's layout; the hand-off views of ``make views`` are those of release 1.1.
