@@ -236,3 +236,33 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
      - 1.204 mm2
      - `release-1.1 <release-1.1.rst>`__
+   * - eco-1.2 trials 2 to 4
+     - e291605 to 6919176, on a copy of the build of signoff-1.1
+     - the functional ECO of release 1.2 on the 1.1 final database, judged by sign-off's equiv and frozen checks
+     - +1.087 through the change (func slow, ``make eco-paths``)
+     - 0.000
+     - +0.134 through the change (fast)
+     - \-
+     - 0 router; equiv 6 of 6 and frozen 7 of 7 from trial 3 on
+     - 1.204 mm2 (14 cells added, 7 removed)
+     - `eco-1.2 <eco-1.2.rst>`__
+   * - signoff-1.2
+     - 9921099
+     - ``make signoff`` from a clean checkout: release 1.1 to its GDS, the ECO to its GDS, own checks, whole sign-off of the ECO configuration
+     - +0.344 (shift slow), +0.930 (func slow)
+     - 0.000
+     - +0.026 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical open on the two tool rows
+     - 1.204 mm2
+     - `signoff-1.2 <signoff-1.2.rst>`__
+   * - release-1.2
+     - build of 9921099
+     - ``signoff run --release`` on the build of signoff-1.2
+     - +0.344 (shift slow), +0.930 (func slow)
+     - 0.000
+     - +0.026 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
+     - 1.204 mm2
+     - `release-1.2 <release-1.2.rst>`__
