@@ -280,7 +280,7 @@ The cases that gave no fault were a write of ``0x0010`` or ``0x000F`` swept over
      - The set was defined only as the cycle in which ``RECORDS`` counts. A write that clears ``RECORDS`` at that edge loses the count, so the text left bit 4 unset while the RTL sets it, and the text gave no delay from the pins to ``irq``.
      - low
      - The text defines the set edge from the rising edge of ``det_clk`` that takes the second beat, says that a ``RECORDS`` clear at that edge still sets the bit, and gives ``irq`` two ``clk`` cycles after that ``det_clk`` edge.
-     - ``irq_record`` requires ``irq`` two cycles after every take, so an RTL that sets the bit one cycle late fails. A ``RECORDS`` clear at the set edge is not driven by the bench, and stands on the reviewer's sweep alone.
+     - ``irq_record`` requires ``irq`` two cycles after every take, so an RTL that sets the bit one cycle late fails. It also sweeps a write that clears ``RECORDS`` around a second beat's take, with trials at the set edge, and requires ``irq`` from every such record; a copy in which that clear also stops the set fails.
      - closed
    * - E3
      - The row for a write of 1 to bit 4 against a record named a ``clk`` cycle, which a host or a pin-level bench cannot aim at: a write lands three or four ``clk`` edges after its last ``spi_sck`` edge.
@@ -292,7 +292,7 @@ The cases that gave no fault were a write of ``0x0010`` or ``0x000F`` swept over
      - "When the detection reset came" had two readings. A ``CTRL`` write of the detection reset can land while the port still takes a second beat one cycle later, which counts and sets bit 4 in 5 of 16 phases.
      - low
      - The text says that a record whose second beat is taken before ``det_valid`` falls counts and sets the bit, even after ``CTRL`` bit 3 reads 1, and that a half record by then is lost and sets nothing.
-     - ``irq_record`` takes a first beat, applies the detection reset with bit 4 set and with it clear, and fails any change of ``irq``; a copy in which the detection reset clears the bit fails. The landing of the reset within a beat is not swept by the bench.
+     - ``irq_record`` takes a first beat, applies the detection reset with bit 4 set and with it clear, and fails any change of ``irq``; a copy in which the detection reset clears the bit fails. It also sweeps the reset over a record's beats, with trials before the first beat, between the beats and just after the second, and requires bit 4 and ``irq`` exactly where the second beat was taken; a copy in which a half record sets the bit fails. The landing of the ``CTRL`` write itself is not seen at the pins, and resets with an empty queue or of other lengths are not swept.
      - closed
    * - E5
      - A host that reads ``IRQ_STATUS``, then writes back the value it read, clears a set made by a record taken between the read and the write. ``irq`` then stays low while ``RECORDS`` has risen by two.
