@@ -190,3 +190,4 @@ What was not run or stays open
 - The chip is not signed off: the electrical check's two tool rows stay open, as in release 1.1.
 - The sign-off run's own record check writes under ``--record`` and compares nothing (``N/A``); the comparison is the release run's.
 - The ECO's scoped timing repair and its branch for cells from repair were not exercised, as no touched path missed.
+- This run's bench check ran the release 1.2 bench of commit 9921099. Commit 1d83b52 later added sweeps of a ``RECORDS`` clear and of the detection reset to its run ``irq_record``; ``make eco-bench`` passes them (bench 17 of 17), and no whole sign-off run has been made with them.
