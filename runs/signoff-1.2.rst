@@ -190,4 +190,4 @@ What was not run or stays open
 - The chip is not signed off: the electrical check's two tool rows stay open, as in release 1.1.
 - The sign-off run's own record check writes under ``--record`` and compares nothing (``N/A``); the comparison is the release run's.
 - The ECO's scoped timing repair and its branch for cells from repair were not exercised, as no touched path missed.
-- This run's bench check ran the release 1.2 bench of commit 9921099. Commit 1d83b52 later added sweeps of a ``RECORDS`` clear and of the detection reset to its run ``irq_record``; ``make eco-bench`` passes them (bench 17 of 17), and no whole sign-off run has been made with them.
+- This run's bench check ran the release 1.2 bench of commit 9921099. Commit 1d83b52 later added sweeps of a ``RECORDS`` clear and of the detection reset to its run ``irq_record``. ``make signoff THREADS=8`` (without ``--record``) then ran again on this build at commit c36e03c, which rebuilt nothing of the layout, in 41 minutes. It gave SIGNOFF OPEN neath_vfb_eco with 30 checks passing, the bench (17 of 17), mutants (the same three survivors), coverage and the record check (16 of 16, equal to ``runs/signoff.csv``) among them, and electrical open on the two tool rows alone. The own checks and ``make dc-current`` passed as before.
