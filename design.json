@@ -5,6 +5,8 @@
     "rtl/vfb_reset_sync.sv",
     "rtl/vfb_clock_gate.sv",
     "rtl/vfb_clock_mux.sv",
+    "rtl/vfb_revision.sv",
+    "rtl/vfb_scan_hold.sv",
     "rtl/vfb_sram.sv",
     "rtl/vfb_video_ingest.sv",
     "rtl/vfb_async_fifo.sv",

@@ -126,6 +126,8 @@ Every signal pin is a pad of the kit's I/O library. Every output drives 10 pF.
 
 ``test_mode`` must be 0 and ``scan_en`` 0 in operation. With ``test_mode`` at 1 every register is clocked by ``clk`` and every reset is driven by ``rst_n`` directly.
 
+From release 1.4 every ``scan_out`` pin is 0 while ``test_mode`` is 0, whatever the chains hold and whatever ``scan_en`` does. With ``test_mode`` at 1 each pin shows the last register of its chain. Up to release 1.3 the pins showed the chains' last registers in both modes.
+
 Board timing
 ------------
 
@@ -370,6 +372,11 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - read, write
      - entry value
      - entry ``GRID_INDEX``; a write then adds 1 to ``GRID_INDEX``, modulo 128
+   * - ``0x0F``
+     - ``REVISION``
+     - read
+     - ``0x0114`` (release 1.4)
+     - ``[15:8]`` part number, ``0x01``; ``[7:4]`` major and ``[3:0]`` minor release (from release 1.4)
    * - ``0x10``
      - ``LINES_DROPPED``
      - read, write clears
@@ -395,6 +402,21 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - read, write clears
      - ``0x0000``
      - longest pass in ``clk`` cycles, from its first group to its last, both counted
+
+``REVISION`` tells releases apart. It reads ``0x0114`` in release 1.4, and a later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0. Releases 1.0 to 1.3 have no ``REVISION`` register, so address ``0x0F`` reads 0 there, and a host that reads 0 must treat the chip as release 1.3 or older: ``IRQ_STATUS`` bit 4 then exists only if the chip is release 1.2 or 1.3, which the host cannot tell from release 1.1 by reading. The value is fixed by cells, not by a register, so it reads the same in the first ``clk`` cycle after every reset and needs no clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``REVISION``
+     - made by
+   * - 1.0 to 1.3
+     - no register, address ``0x0F`` reads ``0x0000``
+     - 
+   * - 1.4
+     - ``0x0114``
+     - a full set of masks
 
 The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history. An event in the same cycle as a write that clears its bit leaves the bit set.
 

@@ -356,7 +356,11 @@ module vfb_core #(
         .irq                  (irq)
     );
 
-    // the chains are stitched in the layout, which rewires these outputs
-    assign scan_out = '0;
+    // the chains are stitched in the layout, which connects their last registers to the gates' inputs
+    vfb_scan_hold u_scan_hold (
+        .test_mode (test_mode),
+        .chain_end (4'b0000),
+        .scan_out  (scan_out)
+    );
 
 endmodule

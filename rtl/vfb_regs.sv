@@ -53,6 +53,7 @@ module vfb_regs (
     localparam logic [6:0] ADDRESS_GRID_COUNT = 7'h0A;
     localparam logic [6:0] ADDRESS_GRID_INDEX = 7'h0B;
     localparam logic [6:0] ADDRESS_GRID_DATA = 7'h0C;
+    localparam logic [6:0] ADDRESS_REVISION = 7'h0F;
     localparam logic [6:0] ADDRESS_LINES_DROPPED = 7'h10;
     localparam logic [6:0] ADDRESS_SHORT_LINES = 7'h11;
     localparam logic [6:0] ADDRESS_RECORDS = 7'h12;
@@ -60,6 +61,7 @@ module vfb_regs (
     localparam logic [6:0] ADDRESS_PASS_CYCLES = 7'h14;
 
     localparam logic [15:0] CHIP_ID = 16'h5646;
+    localparam logic [7:0] PART_NUMBER = 8'h01;
     localparam logic [15:0] THRESH_LO_RESET = 16'h8040;
     localparam logic [7:0] THRESH_HI_RESET = 8'hC0;
     localparam logic [4:0] DET_THRESH_RESET = 5'd12;
@@ -78,6 +80,7 @@ module vfb_regs (
     logic        read_seen;
     logic        read_strobe;
     logic [15:0] read_value;
+    logic [7:0]  revision;
 
     logic [15:0] win_az_start;
     logic [15:0] win_rg_start;
@@ -394,6 +397,12 @@ module vfb_regs (
     end
 
     // reads
+    vfb_revision #(
+        .VALUE (8'h14)
+    ) u_revision (
+        .value (revision)
+    );
+
     always_comb begin
         case (spi_address)
             ADDRESS_ID:            read_value = CHIP_ID;
@@ -409,6 +418,7 @@ module vfb_regs (
             ADDRESS_GRID_COUNT:    read_value = {8'h00, grid_count};
             ADDRESS_GRID_INDEX:    read_value = {9'h000, grid_index};
             ADDRESS_GRID_DATA:     read_value = grid_read_data;
+            ADDRESS_REVISION:      read_value = {PART_NUMBER, revision};
             ADDRESS_LINES_DROPPED: read_value = lines_dropped;
             ADDRESS_SHORT_LINES:   read_value = short_lines;
             ADDRESS_RECORDS:       read_value = records;
