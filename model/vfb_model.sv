@@ -21,6 +21,7 @@ package vfb_model;
     localparam bit [6:0] REG_GRID_COUNT = 7'h0A;
     localparam bit [6:0] REG_GRID_INDEX = 7'h0B;
     localparam bit [6:0] REG_GRID_DATA = 7'h0C;
+    localparam bit [6:0] REG_REVISION = 7'h0F;
     localparam bit [6:0] REG_LINES_DROPPED = 7'h10;
     localparam bit [6:0] REG_SHORT_LINES = 7'h11;
     localparam bit [6:0] REG_RECORDS = 7'h12;
@@ -28,6 +29,7 @@ package vfb_model;
     localparam bit [6:0] REG_PASS_CYCLES = 7'h14;
 
     localparam bit [15:0] CHIP_ID = 16'h5646;
+    localparam bit [15:0] REVISION = 16'h0114;
 
     localparam int CTRL_RUN = 0;
     localparam int CTRL_ENGINE_RESET = 1;
@@ -379,6 +381,7 @@ package vfb_model;
             value = 16'h0000;
             case (address)
                 REG_ID: value = CHIP_ID;
+                REG_REVISION: value = REVISION;
                 REG_CTRL: value = {12'h000, ctrl};
                 REG_STATUS: begin
                     value = {12'h000, refused, grid_error, slots_valid(), engine_busy};

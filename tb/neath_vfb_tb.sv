@@ -165,6 +165,29 @@ module neath_vfb_tb;
         end
     end
 
+    // scan_out while test_mode is 0
+    task automatic check_scan_out(string event_name, realtime when);
+        if (test_mode !== 1'b0) return;
+        for (int chain = 0; chain < 4; chain++) begin
+            if (scan_out[chain] !== 1'b0) begin
+                fail($sformatf("scan_out[%0d] is %b at %0.3f ns, %s, while test_mode is 0", chain, scan_out[chain],
+                               when, event_name));
+            end
+        end
+    endtask
+
+    // judged 1 ps later, like spi_miso
+    task automatic check_scan_out_settled();
+        realtime when;
+        when = $realtime;
+        #0.001;
+        check_scan_out("after a change of scan_out", when);
+    endtask
+
+    always @(scan_out) fork check_scan_out_settled(); join_none
+
+    always @(clk) check_scan_out(clk ? "at a rising edge of clk" : "at a falling edge of clk", $realtime);
+
     initial begin
         runs bench;
         int seed;

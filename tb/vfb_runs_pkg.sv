@@ -120,7 +120,8 @@ package vfb_runs;
             release_lock();
         endtask
 
-        task read(input bit [6:0] address, output logic [15:0] data, input int extra_bits = 0);
+        task read(input bit [6:0] address, output logic [15:0] data, input int extra_bits = 0,
+                  input bit random_phase = 1);
             bit mosi[$];
             bit miso[$];
             acquire();
@@ -128,7 +129,7 @@ package vfb_runs;
             push_bits(mosi, rng.range(0, 255), 8);
             push_bits(mosi, rng.range(0, 65535), 16);
             for (int i = 0; i < extra_bits; i++) mosi.push_back(rng.chance(50));
-            transfer(mosi, miso, 16, 16);
+            transfer(mosi, miso, 16, 16, random_phase);
             for (int i = 0; i < 16; i++) data[15 - i] = miso[16 + i];
             release_lock();
         endtask
@@ -286,6 +287,7 @@ package vfb_runs;
                 REG_GRID_COUNT: return "GRID_COUNT";
                 REG_GRID_INDEX: return "GRID_INDEX";
                 REG_GRID_DATA: return "GRID_DATA";
+                REG_REVISION: return "REVISION";
                 REG_LINES_DROPPED: return "LINES_DROPPED";
                 REG_SHORT_LINES: return "SHORT_LINES";
                 REG_RECORDS: return "RECORDS";
@@ -321,8 +323,8 @@ package vfb_runs;
             bit [6:0] addresses[$];
             addresses = '{REG_ID, REG_CTRL, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_WIN_AZ_START,
                           REG_WIN_RG_START, REG_THRESH_LO, REG_THRESH_HI, REG_DET_THRESH, REG_GRID_COUNT,
-                          REG_GRID_INDEX, REG_GRID_DATA, 7'h0D, 7'h0F, REG_LINES_DROPPED, REG_SHORT_LINES,
-                          REG_RECORDS, REG_SCANS, REG_PASS_CYCLES, 7'h15, 7'h7F};
+                          REG_GRID_INDEX, REG_GRID_DATA, 7'h0D, REG_REVISION, REG_LINES_DROPPED,
+                          REG_SHORT_LINES, REG_RECORDS, REG_SCANS, REG_PASS_CYCLES, 7'h15, 7'h7F};
             foreach (addresses[i]) check_reg(addresses[i]);
             check_irq_pin();
         endtask
@@ -357,6 +359,16 @@ package vfb_runs;
             end
             if (model.pass_cycles_floor == 0 && value != 0) begin
                 fail($sformatf("PASS_CYCLES reads %0d with no pass", value));
+            end
+        endtask
+
+        // REVISION in the first frame after a reset
+        task check_revision_after(input string reset_name);
+            logic [15:0] got;
+            spi.read(REG_REVISION, got, 0, 0);
+            if (got !== REVISION) begin
+                fail($sformatf("REVISION reads 0x%04h in the first frame after %s, expected 0x%04h", got, reset_name,
+                               REVISION));
             end
         endtask
 
@@ -821,9 +833,15 @@ package vfb_runs;
             write_reg(REG_ID, 16'h0000);
             write_reg(REG_STATUS, 16'hFFFF);
             write_reg(7'h0D, 16'hFFFF);
-            write_reg(7'h0F, 16'hFFFF);
+            write_reg(REG_REVISION, 16'hFFFF);
             write_reg(7'h15, 16'hFFFF);
             write_reg(7'h7F, 16'hFFFF);
+            check_registers();
+
+            // REVISION ignores writes of its own bits inverted and of zero
+            write_reg(REG_REVISION, ~REVISION);
+            check_reg(REG_REVISION);
+            write_reg(REG_REVISION, 16'h0000);
             check_registers();
 
             // grid in one frame
@@ -1256,6 +1274,48 @@ package vfb_runs;
             drain();
             check_counters();
             check_pass_cycles(1, cycles);
+            empty_scan_outcome(content, scan);
+        endtask
+
+        // Whether a scan with no window line clears the slot valid bits is left open. With the slots valid and
+        // the engine stopped, the first window line after such a scan is sent and STATUS.slots_valid tells
+        // which way the chip went. The model follows that choice, and the records of the next six scans must
+        // agree with it.
+        task empty_scan_outcome(input scene content, input int first_scan);
+            byte unsigned held[$];
+            logic [15:0] got;
+            int cycles;
+            int scan;
+            bit cleared;
+            scan = first_scan;
+            set_run(0);
+            #3000.0;
+            check_reg(REG_STATUS);
+            if (!model.slots_valid()) fail("bench case: the slots are not valid before the scan with no window line");
+            start_scan_lines();
+            video.idle(40);
+            start_scan_lines();
+            window_samples(content, scan, 0, 128, held);
+            video.send(held, 0);
+            video.idle(200);
+            read_reg(REG_STATUS, got);
+            cleared = !got[1];
+            if (cleared) note("a scan with no window line cleared the slot valid bits");
+            else note("a scan with no window line kept the slot valid bits");
+
+            // the model clears at any gap in the scans that reach the history, so the gap is closed where the
+            // chip kept the bits
+            if (!cleared) model.history_seq = model.scan_seq - 1;
+            model.feed_line(0, held);
+            check_reg(REG_STATUS);
+            set_run(1);
+            send_lines(content, scan, 1, 3);
+            scan++;
+            for (int i = 0; i < 6; i++) send_scan(content, scan++, 4);
+            video.idle(8);
+            drain();
+            check_counters();
+            check_pass_cycles(1, cycles);
         endtask
 
         // reads of a changing counter
@@ -1430,6 +1490,147 @@ package vfb_runs;
             drain();
             check_counters();
             check_pass_cycles(0, cycles);
+            settings_behind_ingest_reset(content, scan);
+        endtask
+
+        // With vid_clk stopped, a THRESH_HI write stays in flight and a WIN_RG_START write waits behind it
+        // when the ingest reset comes. The reset drops the waiting transfer, so the ingest must take both
+        // values from the registers while it is in reset.
+        task settings_behind_ingest_reset(input scene content, input int first_scan);
+            int cycles;
+            int scan;
+            scan = first_scan;
+            video_clock_stopped = 1;
+            #100.0;
+            write_reg(REG_THRESH_HI, 16'h00B8);
+            write_reg(REG_WIN_RG_START, 16'd2);
+            write_reg(REG_CTRL, 16'h0005);
+            check_reg(REG_CTRL);
+            if (pins.vid_clk !== 1'b0) fail("bench case: vid_clk did not stop");
+            video_clock_stopped = 0;
+            video.idle(20);
+            write_reg(REG_CTRL, 16'h0001);
+            video.idle(40);
+            for (int i = 0; i < 6; i++) send_scan(content, scan++, 4);
+            drain();
+            check_counters();
+            check_pass_cycles(0, cycles);
+            settings_order_sweep(content, scan);
+        endtask
+
+        // short window lines of a probe scan whose lines 0 and 1 have 100 samples and line 2 has 135:
+        // lines 0 and 1 count only where they are window lines, and line 2 only where it needs 140 samples
+        function int probe_short_lines(int az, int rg);
+            return (az == 0 ? 2 : 0) + (rg == 12 ? 1 : 0);
+        endfunction
+
+        // One trial of the sweep. WIN_AZ_START is written with vid_clk stopped and WIN_RG_START waits behind
+        // it, and the probe scan starts a given number of vid_clk cycles after the clock runs again. Its short
+        // lines tell which settings it used: 0 the old ones, 1 the first write alone, 2 both writes.
+        task settings_order_trial(input int delay, input int parity, output int outcome);
+            byte unsigned probe[3][$];
+            byte unsigned settle[$];
+            logic [15:0] got;
+            int old_az;
+            int old_rg;
+            int new_az;
+            int new_rg;
+            int rise;
+            old_az = parity ? 0 : 2;
+            old_rg = parity ? 12 : 2;
+            new_az = parity ? 2 : 0;
+            new_rg = parity ? 2 : 12;
+            if (model.settings_pending || model.active_az != old_az || model.active_rg != old_rg) begin
+                fail("bench case: the settings sweep does not start from its old settings");
+            end
+            check_reg(REG_SHORT_LINES);
+            video_clock_stopped = 1;
+            #100.0;
+            write_reg(REG_WIN_AZ_START, 16'(new_az));
+            write_reg(REG_WIN_RG_START, 16'(new_rg));
+            if (pins.vid_clk !== 1'b0) fail("bench case: vid_clk did not stop");
+            video_clock_stopped = 0;
+            video.idle(delay);
+
+            // probe scan, and the next scan start to end its line 2
+            filler_samples(100, probe[0]);
+            filler_samples(100, probe[1]);
+            filler_samples(135, probe[2]);
+            foreach (probe[line]) video.send(probe[line], line == 0);
+            filler_samples(1, settle);
+            video.send(settle, 1);
+            video.idle(40);
+            read_reg(REG_SHORT_LINES, got);
+            rise = int'(got) - model.short_lines;
+            if (rise == probe_short_lines(old_az, old_rg)) outcome = 0;
+            else if (rise == probe_short_lines(new_az, old_rg)) outcome = 1;
+            else if (rise == probe_short_lines(new_az, new_rg)) outcome = 2;
+            else if (rise == probe_short_lines(old_az, new_rg)) begin
+                fail($sformatf("a scan started %0d vid_clk cycles after the restart used WIN_RG_START of the %s",
+                               delay, "second settings write without WIN_AZ_START of the first"));
+            end else begin
+                fail($sformatf("SHORT_LINES rose by %0d in a scan that started %0d vid_clk cycles after the restart",
+                               rise, delay));
+            end
+            if (verbose) begin
+                note($sformatf("settings trial: scan start after %0d vid_clk cycles, outcome %0d", delay, outcome));
+            end
+
+            // the model takes the probe with the settings that the chip used
+            if (outcome == 0) model.settings_pending = 0;
+            if (outcome == 1) model.win_rg_start = 16'(old_rg);
+            foreach (probe[line]) model.feed_line(line == 0, probe[line]);
+            model.win_rg_start = 16'(new_rg);
+            if (outcome != 2) model.settings_pending = 1;
+            model.feed_line(1, settle);
+            check_reg(REG_SHORT_LINES);
+
+            // rest of the settling scan, with a window line in any case
+            upcoming_settings();
+            for (int line = 1; line < scan_az; line++) begin
+                byte unsigned samples[$];
+                filler_samples(2, samples);
+                send_line(0, samples);
+            end
+            for (int line = (scan_az == 0) ? 1 : 0; line < 2; line++) begin
+                byte unsigned samples[$];
+                filler_samples(scan_rg + 128, samples);
+                send_line(0, samples);
+            end
+        endtask
+
+        // The interface bounds how long a settings write takes to reach the ingest, but not one that waits behind
+        // another, so a scan that starts soon after vid_clk runs again may use the old settings, the first
+        // write alone or both. The sweep moves the scan start until each has been seen, and the scan must
+        // never use the second write without the first.
+        task settings_order_sweep(input scene content, input int first_scan);
+            int delays [12];
+            int seen [3];
+            int trials;
+            int outcome;
+            int cycles;
+            int scan;
+            delays = '{0, 8, 3, 1, 5, 12, 2, 4, 6, 7, 9, 10};
+            seen = '{0, 0, 0};
+            trials = 0;
+            set_run(0);
+            #3000.0;
+            while (trials < 12 && (trials < 4 || seen[0] == 0 || seen[1] == 0 || seen[2] == 0)) begin
+                settings_order_trial(delays[trials], trials % 2, outcome);
+                seen[outcome]++;
+                trials++;
+            end
+            note($sformatf("%0d settings trials: the old settings in %0d, the first write alone in %0d, both in %0d",
+                           trials, seen[0], seen[1], seen[2]));
+            if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) fail("bench case: the settings trials missed an outcome");
+
+            // records return with the last settings
+            set_run(1);
+            scan = first_scan;
+            for (int i = 0; i < 6; i++) send_scan(content, scan++, 4);
+            drain();
+            check_counters();
+            check_pass_cycles(0, cycles);
         endtask
 
         task test_overload();
@@ -1537,6 +1738,7 @@ package vfb_runs;
                     sink.ready_mode = READY_ALWAYS;
                     #500.0;
                     write_reg(REG_CTRL, 16'h0001);
+                    check_revision_after("the engine reset");
                 end
             join
             model.engine_busy = 0;
@@ -1578,12 +1780,19 @@ package vfb_runs;
                 begin
                     wait_samples(10);
                     write_reg(REG_CTRL, 16'h0005);
+
+                    // a write to another register keeps the reset held
+                    write_reg(REG_IRQ_ENABLE, 16'h0000);
+                    check_reg(REG_CTRL);
                 end
             join
 
             // scan start in every cycle around the release
             fork
-                write_reg(REG_CTRL, 16'h0001);
+                begin
+                    write_reg(REG_CTRL, 16'h0001);
+                    check_revision_after("the ingest reset");
+                end
                 begin
                     while (spi.current_bit != 20) #5.0;
                     #150.0;
@@ -1637,8 +1846,13 @@ package vfb_runs;
             #2000.0;
             sink.expect_idle = 0;
             write_reg(REG_CTRL, 16'h0001);
-            repeat (4) @(posedge det_clk_pin);
-            sink.relax = 0;
+            fork
+                check_revision_after("the detection reset");
+                begin
+                    repeat (4) @(posedge det_clk_pin);
+                    sink.relax = 0;
+                end
+            join
             send_lines(content, 5, 3, lines - 1, 1);
             send_scan(content, 6, lines, 0, 1);
             drain();
@@ -1697,6 +1911,19 @@ package vfb_runs;
             drain();
             check_counters();
             check_pass_cycles(0, cycles);
+
+            // REVISION in the first frame after rst_n
+            pins.rst_n = 1'b0;
+            sink.relax = 1;
+            sink.drop_partial = 1;
+            model.chip_reset();
+            #200.0;
+            pins.rst_n = 1'b1;
+            #100.0;
+            check_revision_after("rst_n");
+            sink.relax = 0;
+            sink.drop_partial = 1;
+            check_registers();
         endtask
 
         // irq against the record bit, sampled mid-cycle so that a change at a clk edge has settled
