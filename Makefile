@@ -28,7 +28,7 @@ SRAM_TREE_LIBERTY := $(patsubst $(SRAM_LIBERTY_DIR)/%,$(SRAM_TREE_LIBERTY_DIR)/%
 
 export PLATFORM_DIR THREADS SRAM_LIBERTY_DIR
 
-.PHONY: synth lanes floorplan place cts global-route route eco final board-timing bank-paths hold-cells power-breakdown release-targets activ-window def netlist picture check-floorplan equiv views views-check clean FORCE
+.PHONY: synth lanes floorplan place cts global-route route eco final board-timing bank-paths hold-cells capture-hold power-breakdown release-targets activ-window def netlist picture check-floorplan equiv views views-check clean FORCE
 
 # a stage reruns only when the hash of its inputs and settings changes, whatever their dates
 define stamp
@@ -96,7 +96,7 @@ $(PNR)/2_grid.odb: $(PNR)/2_grid.sha256
 # global placement, scan chains, detailed placement and the constraint checks of every mode
 place: $(PNR)/3_place.odb $(PNR)/constraints.ok
 
-$(PNR)/3_place.sha256: $(PNR)/2_grid.odb $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PLACE_HOOK) FORCE
+$(PNR)/3_place.sha256: $(PNR)/2_grid.odb $(FUNC_SDC) flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PLACE_HOOK) FORCE
 	$(call stamp,$(THREADS))
 
 $(PNR)/3_place.odb: $(PNR)/3_place.sha256
@@ -243,26 +243,63 @@ $(PNR)/power_breakdown.txt: $(PNR)/6_final.odb $(SIGNOFF_OUT)/power/instances.ts
 	    ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl SPEF_TYPICAL=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	    SYNTH_NETLIST=$(FINAL_SYNTH_NETLIST) RESULT=$@ $(LAYOUT) flow/report_power_breakdown.tcl,$(PNR)/power_breakdown.log)
 
-# the release targets that sign-off has no figure for: the tree builder's clock buffers, and the detection
-# reset's recovery at the slow corner on sign-off's extraction with no cell of repair in its tree
+# the release targets that sign-off has no figure for: the tree builder's clock buffers, the detection and
+# core resets' recovery at the slow corner on sign-off's extraction with no cell of repair in their trees, and
+# the spare cells' reach, ties and places
 MAX_CLOCK_BUFFERS := 2600
-MIN_DETECTION_RESET_RECOVERY := 1.5
+MIN_RESET_RECOVERY := 1.5
+SPARE_REACH := 200
+RESET_DRIVER_detection := u_core.u_det_reset_sync.u_bypass/X
+RESET_DRIVER_core := u_core.u_core_reset_sync.u_bypass/X
+RESET_DRIVER_pin := u_pad_rst_n/p2c
 
-release-targets: $(PNR)/detection_reset.txt $(PNR)/reports/cts_clock_buffers.txt scripts/check_targets.py
+# the revision's value as the RTL sets it
+REVISION_VALUE := 0x$(shell sed -n "s/.*\.VALUE (8'h\([0-9A-Fa-f]*\)).*/\1/p" rtl/vfb_regs.sv)
+
+release-targets: $(PNR)/detection_reset.txt $(PNR)/core_reset.txt $(PNR)/pin_reset.txt $(PNR)/reports/cts_clock_buffers.txt \
+        $(PNR)/spare_cells.txt $(PNR)/revision_cells.txt $(PNR)/reset_noise.txt scripts/check_targets.py
 	$(PYTHON) scripts/check_targets.py --clock-buffers $(PNR)/reports/cts_clock_buffers.txt \
-	    --detection-reset $(PNR)/detection_reset.txt --max-clock-buffers $(MAX_CLOCK_BUFFERS) \
-	    --min-recovery-ns $(MIN_DETECTION_RESET_RECOVERY)
+	    --reset detection=$(PNR)/detection_reset.txt --reset core=$(PNR)/core_reset.txt --reset rst_n=$(PNR)/pin_reset.txt \
+	    --max-clock-buffers $(MAX_CLOCK_BUFFERS) --min-recovery-ns $(MIN_RESET_RECOVERY)
 
 $(PNR)/reports/cts_clock_buffers.txt: $(PNR)/4_cts.odb ;
 
-$(PNR)/detection_reset.txt: $(PNR)/6_final.odb $(SPEF_SLOW) $(FUNC_SDC) flow/report_detection_reset.tcl $(FLOW_COMMON)
-	$(call run,DATABASE=$< SDC=$(FUNC_SDC) SPEF_SLOW=$(SPEF_SLOW) RESULT=$@ $(LAYOUT) flow/report_detection_reset.tcl,$(PNR)/detection_reset.log)
+$(PNR)/reports/spare_cells.txt: $(PNR)/3_place.odb ;
+
+$(PNR)/%_reset.txt: $(PNR)/6_final.odb $(SPEF_SLOW) $(FUNC_SDC) $(SYNTH)/$(TOP).v flow/report_reset_tree.tcl $(FLOW_COMMON)
+	$(call run,DATABASE=$< SDC=$(FUNC_SDC) SPEF_SLOW=$(SPEF_SLOW) SYNTH_NETLIST=$(SYNTH)/$(TOP).v RESET_DRIVER=$(RESET_DRIVER_$*) RESULT=$@ \
+	    $(LAYOUT) flow/report_reset_tree.tcl,$(PNR)/$*_reset.log)
+
+# the coupled dip on every set and reset net against the bound that NEATH-VFB design derives from the
+# flip-flops' reset input, on sign-off's extraction at the slow corner
+RESET_NOISE_BOUND := 0.40
+
+$(PNR)/reset_noise.txt: $(PNR)/6_final.odb $(SPEF_SLOW) flow/report_reset_noise.tcl $(FLOW_COMMON)
+	$(call run,DATABASE=$< SPEF=$(SPEF_SLOW) BOUND=$(RESET_NOISE_BOUND) RESULT=$@ $(LAYOUT) flow/report_reset_noise.tcl,$(PNR)/reset_noise.log)
+
+$(PNR)/revision_cells.txt: $(PNR)/6_final.def rtl/vfb_regs.sv scripts/check_revision.py scripts/check_spares.py
+	$(PYTHON) scripts/check_revision.py $< $(REVISION_VALUE) $@ $(filter-out %_tech.lef,$(GDS_LEF))
+
+$(PNR)/spare_cells.txt: $(PNR)/reports/spare_cells.txt $(PNR)/6_final.def scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py $< $(PNR)/6_final.def $(SPARE_REACH) $@ \
+	    $(filter-out %_tech.lef,$(GDS_LEF))
 
 # the Activ density, drawn and fill, of the density deck's window beside the keep-out on the final GDS
 ACTIV_WINDOW ?= 400 400 1200 1200
 
 activ-window: $(PNR)/6_final.gds scripts/activ_window.py
 	$(PYTHON_EXE) scripts/activ_window.py --gds $< --top $(TOP) --window $(ACTIV_WINDOW)
+
+# each hold cell that the class rule of hold-cells once took for capture, path by path and grouped by cause
+capture-hold: $(PNR)/capture_hold.txt
+
+$(PNR)/capture_hold.tsv: $(PNR)/6_final.odb $(SPEF_FAST) $(SPEF_SLOW) $(MODE_SDC) flow/report_capture_hold.tcl $(FLOW_COMMON)
+	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_FAST=$(SPEF_FAST) SPEF_SLOW=$(SPEF_SLOW) RESULT=$@ \
+	    $(LAYOUT) flow/report_capture_hold.tcl,$(PNR)/capture_hold.log)
+
+$(PNR)/capture_hold.txt: $(PNR)/capture_hold.tsv scripts/capture_hold_classes.py
+	$(PYTHON) scripts/capture_hold_classes.py $< > $@
+	cat $@
 
 # the same at an earlier stage, on placement estimates
 $(PNR)/hold_cells_%.txt: $(PNR)/%.odb $(MODE_SDC) flow/report_hold_cells.tcl $(FLOW_COMMON)

@@ -27,7 +27,7 @@ estimate_parasitics -placement
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew -max_slew $clock_leaf_slew
 set tree_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set file [open $reports/cts_clock_buffers.txt w]
 puts $file "clock buffers made by the tree builder $tree_cells"
@@ -36,6 +36,13 @@ puts "clock buffers made by the tree builder: $tree_cells"
 adopt_clock_buffers
 detailed_placement
 estimate_parasitics -placement
+
+# the tree builder refuses kept registers, so the spare registers are kept from repair only from here on
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # the tree builder leaves the divided clock behind its master
 align_divided_clock clk_det clk_core $divider_max_lead

@@ -38,7 +38,11 @@ foreach pad [$block getInsts] {
         if {[$load getRegion] ne "NULL"} {
             [$load getRegion] addInst $diode
         }
+        # a kept reset tree's net takes its diodes too
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
         incr diodes
     }
 }

@@ -87,6 +87,9 @@ proc time_forwarded_clock {} {
     puts [format "clk_det_out source latency %.3f ns early, %.3f ns late" [expr {$early * 1e9}] [expr {$late * 1e9}]]
 }
 
+# spare cells and the revision cells stand before the design's cells are placed
+source $flow_dir/spare_cells.tcl
+
 # global placement, then the chains by location
 foreach tie $tie_pins {
     repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$tie] 0]
@@ -96,16 +99,42 @@ global_placement -timing_driven -density $place_density
 place_pin_registers $sram_master $pin_register_gap
 
 # reset trees, balanced, in place of the buffers that timing-driven placement strung; the detection reset's
-# synchronizer moves to its loads along the east edge first, and its tree is kept out of every later repair
+# synchronizer moves to its loads along the east edge first. The detection and core resets' trees are kept out
+# of every later repair
 set detection_reset [[[$block findInst $detection_reset_driver] findITerm X] getNet]
+set kept_resets {}
+foreach driver $kept_reset_drivers {
+    lappend kept_resets [[[$block findInst [file dirname $driver]] findITerm [file tail $driver]] getNet]
+}
 foreach root [reset_roots $reset_tree_min_loads] {
     remove_buffer_tree $root 0
     if {$root eq $detection_reset} {
         place_at_loads $detection_reset_cells $detection_reset_stages $root
     }
-    build_buffer_tree $root $reset_buffer $clock_cluster_size $tree_root_buffer
+    build_buffer_tree $root $reset_buffer $clock_cluster_size $tree_root_buffer \
+        [expr {$root in $kept_resets ? $kept_reset_leaf_fanout : 0}]
 }
-keep_buffer_tree $detection_reset
+
+# the kept trees' long nets are routed at twice the spacing, which takes most of their coupling to neighbours
+create_ndr -name $reset_tree_rule -spacing *2
+set spaced 0
+foreach root $kept_resets {
+    foreach net [keep_buffer_tree $root] {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [iterm_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$length > [microns $reset_tree_rule_length]} {
+            assign_ndr -ndr $reset_tree_rule -net [$net getName]
+            incr spaced
+        }
+    }
+}
+puts "kept reset tree nets at twice the spacing: $spaced"
 adopt_buffers
 source $flow_dir/scan_stitch.tcl
 

@@ -415,58 +415,210 @@ proc remove_buffer_tree {root {through_inverters 1}} {
 
 # a balanced tree of buffers from a net to its loads: the loads are split by halves along the wider side of
 # their spread into groups of at most max_fanout, each group gets a buffer at its centre, and so on up
-proc build_buffer_tree {root master max_fanout {root_master ""}} {
+# the rows' spans outside blockages and macros
+proc free_row_spans {} {
+    global free_spans
+    if {[info exists free_spans]} {
+        return $free_spans
+    }
+    set block [ord::get_db_block]
+    set obstacles {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set free_spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spans [list [list [$box xMin] [$box xMax]]]
+        foreach obstacle $obstacles {
+            lassign $obstacle x1 y1 x2 y2
+            if {$y1 >= [$box yMax] || $y2 <= [$box yMin]} continue
+            set cut {}
+            foreach span $spans {
+                lassign $span a b
+                if {$x2 <= $a || $x1 >= $b} {
+                    lappend cut $span
+                    continue
+                }
+                if {$x1 > $a} {
+                    lappend cut [list $a $x1]
+                }
+                if {$x2 < $b} {
+                    lappend cut [list $x2 $b]
+                }
+            }
+            set spans $cut
+        }
+        foreach span $spans {
+            lappend free_spans [list [$box yMin] [$box yMax] {*}$span]
+        }
+    }
+    return $free_spans
+}
+
+# the nearest point to x y on a free row span
+proc nearest_free_site {x y} {
+    set best [list $x $y]
+    set best_distance inf
+    foreach span [free_row_spans] {
+        lassign $span y1 y2 x1 x2
+        if {$x2 - $x1 < [microns 20]} continue
+        set site_x [expr {min(max($x, $x1 + [microns 5]), $x2 - [microns 5])}]
+        set site_y [expr {($y1 + $y2) / 2}]
+        set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $site_x $site_y]
+        }
+    }
+    return $best
+}
+
+# the fenced region at a point, or NULL
+proc region_at {x y} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return $region
+            }
+        }
+    }
+    return NULL
+}
+
+# a buffer of a tree at x y: inside the region of all its loads, or else on the nearest row, joining the
+# region there if there is one
+proc place_tree_buffer {inst x y regions} {
+    if {[llength $regions] == 1 && $regions ne "NULL"} {
+        $regions addInst $inst
+    } else {
+        lassign [nearest_free_site $x $y] x y
+        set region [region_at $x $y]
+        if {$region ne "NULL"} {
+            $region addInst $inst
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# repeaters every reach along the way from x y to a load, each driving the next; returns the input to drive
+proc repeat_to_load {iterm x y reach master name} {
+    set block [ord::get_db_block]
+    lassign [iterm_center $iterm] end_x end_y
+    set count [expr {int((abs($end_x - $x) + abs($end_y - $y)) / $reach)}]
+    set load $iterm
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index) / ($count + 1)}]
+        set repeater [odb::dbInst_create $block $master ${name}_$index]
+        place_tree_buffer $repeater [expr {round($x + $fraction * ($end_x - $x))}] \
+            [expr {round($y + $fraction * ($end_y - $y))}] NULL
+        set net [odb::dbNet_create $block ${name}_${index}_out]
+        [$repeater findITerm X] connect $net
+        $load disconnect
+        $load connect $net
+        set load [$repeater findITerm A]
+    }
+    return [list $load $count]
+}
+
+# the farthest load from the group's centre, in x plus y
+proc group_reach {group} {
+    set x 0
+    set y 0
+    foreach point $group {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set reach 0
+    foreach point $group {
+        set reach [expr {max($reach, abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y))}]
+    }
+    return [list $x $y $reach]
+}
+
+# a balanced tree from the loads up: each buffer takes at most max_fanout loads, or leaf_fanout at the leaves,
+# none farther than the trunk's repeater spacing, and the leaves are formed within each region
+proc build_buffer_tree {root master max_fanout {root_master ""} {leaf_fanout 0}} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $master]
+    set strong_master [expr {$root_master eq "" ? $buffer_master : [[ord::get_db] findMaster $root_master]}]
+    set reach [microns $::tree_trunk_spacing]
+    if {!$leaf_fanout} {
+        set leaf_fanout $max_fanout
+    }
     set loads [lmap iterm [$root getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
     set level 0
     set buffers 0
-    while {[llength $loads] > $max_fanout} {
-        set points [lmap iterm $loads {concat $iterm [iterm_center $iterm]}]
+    set fanout $leaf_fanout
+    while {[llength $loads] > $max_fanout || ($level == 0 && [llength $loads] > $fanout)} {
+        set by_region {}
+        foreach iterm $loads {
+            set region [expr {$level == 0 ? [[$iterm getInst] getRegion] : "all"}]
+            dict lappend by_region $region [concat $iterm [iterm_center $iterm]]
+        }
+        set pending {}
+        dict for {region points} $by_region {
+            lappend pending {*}[split_points $points [expr {int(ceil([llength $points] / double($fanout)))}]]
+        }
+        # a leaf takes no load beyond the repeater spacing; above the leaves a far load gets repeaters
+        set groups {}
+        while {[llength $pending]} {
+            set pending [lassign $pending group]
+            if {$level == 0 && [llength $group] > 1 && [lindex [group_reach $group] 2] > $reach} {
+                lappend pending {*}[split_points $group 2]
+            } else {
+                lappend groups $group
+            }
+        }
         set next {}
-        foreach group [split_points $points [expr {int(ceil([llength $points] / double($max_fanout)))}]] {
-            set x 0
-            set y 0
-            foreach point $group {
-                incr x [lindex $point 1]
-                incr y [lindex $point 2]
-            }
+        foreach group $groups {
+            lassign [group_reach $group] x y spread
             set name [$root getName]_tree_${level}_$buffers
-            # an instance and a net of one name make the parasitics' name map ambiguous, so the net is named apart
-            set inst [odb::dbInst_create $block $buffer_master $name]
+            # an instance and a net of one name make the parasitics' name map ambiguous, so the net is named apart.
+            # A buffer whose loads reach farther than half the repeater spacing is of the root's size
+            set inst [odb::dbInst_create $block [expr {$spread > $reach / 2 ? $strong_master : $buffer_master}] $name]
             set net [odb::dbNet_create $block ${name}_out]
-            $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-            $inst setPlacementStatus PLACED
-            set regions [lsort -unique [lmap point $group {[[lindex $point 0] getInst] getRegion}]]
-            if {[llength $regions] == 1 && $regions ne "NULL"} {
-                $regions addInst $inst
-            }
+            place_tree_buffer $inst $x $y [lsort -unique [lmap point $group {[[lindex $point 0] getInst] getRegion}]]
             [$inst findITerm X] connect $net
+            set branch 0
             foreach point $group {
-                [lindex $point 0] disconnect
-                [lindex $point 0] connect $net
+                lassign [repeat_to_load [lindex $point 0] $x $y $reach $strong_master ${name}_branch_$branch] input count
+                $input disconnect
+                $input connect $net
+                incr buffers $count
+                incr branch
             }
             lappend next [$inst findITerm A]
             incr buffers
         }
         set loads $next
+        set fanout $max_fanout
         incr level
     }
 
-    # a strong buffer beside the driver takes the wire to the top of the tree, which can cross the chip
+    # a strong buffer beside the driver, with repeaters of its size along the trunk to the tree's top and on
+    # every branch from there that reaches farther than their spacing, since repair strings dozens of small
+    # buffers on a long wire into a tree's top and lost 3 ns of recovery on the detection reset that way
     set driver [net_driver $root]
     if {$root_master ne "" && $driver ne "NULL"} {
         set name [$root getName]_tree_root
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] $name]
+        set inst [odb::dbInst_create $block $strong_master $name]
         set net [odb::dbNet_create $block ${name}_out]
-        $inst setLocation {*}[iterm_center $driver]
-        $inst setPlacementStatus PLACED
+        lassign [iterm_center $driver] start_x start_y
+        place_tree_buffer $inst $start_x $start_y NULL
         [$inst findITerm X] connect $net
         incr buffers
 
-        # repeaters of the same size along the trunk, since repair strings dozens of small buffers on a long
-        # wire into a tree's top and lost 3 ns of recovery on the detection reset that way
-        lassign [iterm_center $driver] start_x start_y
         set end_x 0
         set end_y 0
         foreach iterm $loads {
@@ -477,21 +629,24 @@ proc build_buffer_tree {root master max_fanout {root_master ""}} {
         set end_x [expr {$end_x / [llength $loads]}]
         set end_y [expr {$end_y / [llength $loads]}]
         set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
-        set repeaters [expr {int($length / [microns $::tree_trunk_spacing])}]
+        set repeaters [expr {int($length / $reach)}]
         for {set index 1} {$index <= $repeaters} {incr index} {
             set fraction [expr {double($index) / ($repeaters + 1)}]
-            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] ${name}_trunk_$index]
-            $repeater setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
-                [expr {round($start_y + $fraction * ($end_y - $start_y))}]
-            $repeater setPlacementStatus PLACED
+            set repeater [odb::dbInst_create $block $strong_master ${name}_trunk_$index]
+            place_tree_buffer $repeater [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+                [expr {round($start_y + $fraction * ($end_y - $start_y))}] NULL
             [$repeater findITerm A] connect $net
             set net [odb::dbNet_create $block ${name}_trunk_${index}_out]
             [$repeater findITerm X] connect $net
             incr buffers
         }
+        set branch 0
         foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $net
+            lassign [repeat_to_load $iterm $end_x $end_y $reach $strong_master ${name}_branch_$branch] input count
+            $input disconnect
+            $input connect $net
+            incr buffers $count
+            incr branch
         }
         set loads [list [$inst findITerm A]]
     }
@@ -837,7 +992,7 @@ proc share_tie_cells {port max_fanout max_distance} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master_name} continue
         set net [[$inst findITerm $pin_name] getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
                 lappend points [list $iterm {*}[load_point $iterm]]
@@ -1060,11 +1215,15 @@ proc place_at_loads {patterns reset_patterns net} {
         incr x $load_x
         incr y $load_y
     }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
+    # the centre can fall on a macro, so the cells go to the nearest row, and join the region there if any
+    lassign [nearest_free_site [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]] x y
+    set region [region_at $x $y]
     foreach inst $cells {
         if {[$inst getRegion] ne "NULL"} {
             [$inst getRegion] removeInst $inst
+        }
+        if {$region ne "NULL"} {
+            $region addInst $inst
         }
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -1097,4 +1256,5 @@ proc keep_buffer_tree {root} {
         $net setDoNotTouch 1
     }
     puts "[$root getName]: [llength $buffers] buffers and [llength $nets] nets kept as built"
+    return $nets
 }

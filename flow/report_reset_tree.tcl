@@ -20,36 +20,58 @@ set_mode func
 set_propagated_clock [all_clocks]
 
 # the reset pins below the synchronizer, and the buffers between, each kept as built or added by repair
-set driver [$block findInst $detection_reset_driver]
+set driver [$block findInst [file dirname $::env(RESET_DRIVER)]]
+if {$driver eq "NULL" || [$driver findITerm [file tail $::env(RESET_DRIVER)]] eq "NULL"} {
+    error "no reset driver $::env(RESET_DRIVER)"
+}
+# cells of the synthesized netlist are the reset's logic; a buffer or inverter that is neither kept nor there
+# was added by repair
+set synthesized {}
+set channel [open $::env(SYNTH_NETLIST)]
+foreach {- name} [regexp -all -inline {\n\s*sg13g2_\w+\s+(\S+)\s*\(} [read $channel]] {
+    dict set synthesized [string map {\\ {}} $name] 1
+}
+close $channel
+if {![dict size $synthesized]} {
+    error "no cells in $::env(SYNTH_NETLIST)"
+}
+
+# the reset's logic loads, such as the clock gates' enables, are ordinary data paths and are only counted
 set loads {}
+set logic_loads 0
 set kept {}
 set added {}
-set pending [list [[$driver findITerm X] getNet]]
+set pending [list [[$driver findITerm [file tail $::env(RESET_DRIVER)]] getNet]]
 while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set output [lindex [lmap pin [$inst getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
-        if {[$inst findITerm CLK] eq "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+        set pin [[$iterm getMTerm] getName]
+        set synthesis_cell [dict exists $synthesized [string map {\\ {}} [$inst getName]]]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] && !$synthesis_cell} {
             if {[$inst isDoNotTouch]} {
                 lappend kept [$inst getName]
             } else {
                 lappend added [$inst getName]
             }
+            set output [lindex [lmap other [$inst getITerms] {if {[$other isOutputSignal]} {set other} else continue}] 0]
             lappend pending [$output getNet]
+        } elseif {$pin in {RESET_B SET_B}} {
+            lappend loads "[$inst getName]/$pin"
         } else {
-            lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+            incr logic_loads
         }
     }
 }
 if {![llength $loads]} {
-    error "no loads below $detection_reset_driver"
+    error "no reset pins below $::env(RESET_DRIVER)"
 }
 
 set out [open $::env(RESULT) w]
 puts $out "kept_buffers [llength $kept]"
 puts $out "added_cells [llength $added] [lsort $added]"
+puts $out "logic_loads $logic_loads"
 puts $out "loads [llength $loads]"
 set worst inf
 foreach load $loads {

@@ -192,7 +192,7 @@ set dangling 1
 while {$dangling} {
     set dangling 0
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm X] getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
         odb::dbInst_destroy $inst

@@ -5,7 +5,7 @@ set scan_enable_net [[[pad_instance scan_en] findITerm p2c] getNet]
 set flops {}
 set roots {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match $spare_pattern [$inst getName]]} continue
     lassign [clock_root $inst] root inverted
     lappend flops [list $inst {*}[center $inst] $root $inverted]
     dict incr roots $root
@@ -115,10 +115,10 @@ foreach ordered $chains {
         puts $order_file "$chain $position [expr {$inverted ? "fall" : "rise"}] $root [$inst getName]"
         incr position
     }
-    set scan_out [[pad_instance "scan_out\[$chain\]"] findITerm c2p]
-    set tie [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
+    set hold_input [[$block findInst [format $scan_hold_gate $chain]] findITerm B]
+    set tie [$hold_input getNet]
+    $hold_input disconnect
+    $hold_input connect $previous
     if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
         odb::dbNet_destroy $tie

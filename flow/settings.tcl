@@ -102,6 +102,39 @@ set sram_straps_per_half 8
 set signal_layers Metal1-Metal5
 set place_density 0.60
 
+# spare cells
+# every logic cell must have a spare of each kind within this distance in x plus y. One cluster holds the
+# release 1.2 change's cells by kind (its a21o as an a21oi and an inverter), with a gate for a path, a 2:1
+# select and a buffer for a long net
+set spare_reach 200.0
+set spare_mix {
+    sg13g2_sdfrbp_1 2
+    sg13g2_a22oi_1 3
+    sg13g2_a21oi_1 2
+    sg13g2_o21ai_1 1
+    sg13g2_nand2_1 3
+    sg13g2_nand3_1 1
+    sg13g2_nand4_1 1
+    sg13g2_nor2_1 1
+    sg13g2_inv_1 2
+    sg13g2_mux2_1 1
+    sg13g2_buf_4 1
+}
+set spare_register sg13g2_sdfrbp_1
+set spare_tie sg13g2_tielo/L_LO
+# a high tie cell in each cluster, with no load, for the fix that needs a constant 1
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+# a cluster may stand this far from its lattice point, and keeps clear of the macros' pin rows
+set spare_snap 20.0
+set spare_rows 3
+set spare_macro_clearance 12.0
+set spare_sample_step 20.0
+set spare_pattern {spare_*}
+# the revision bits' tie cells, kept side by side in the registers unit's region
+set revision_pattern {^u_core\.u_regs\.u_revision\.g_bit\[([0-9])\]\.u_(high|low)$}
+set revision_region control
+
 # scan
 set scan_chain_count 4
 set scan_flop_twins {
@@ -114,6 +147,8 @@ set synchronizer_first_stage {*stage1*}
 # inputs of the idle chip after reset, against which each chain's last register must stay static
 set idle_inputs {rst_n 1 test_mode 0 scan_en 0 spi_cs_n 1 vid_valid 0 vid_sol 0 vid_sos 0}
 set scan_lane_width 60.0
+# each chain ends on the gate that holds its scan_out at 0 outside test mode
+set scan_hold_gate {u_core.u_scan_hold.g_chain\[%d\].u_gate}
 # data registers stand this far from the SRAM edge, just outside the halo
 set pin_register_gap 4.0
 
@@ -133,6 +168,13 @@ set reset_tree_min_loads 9
 set detection_reset_cells {u_core.u_det_reset_sync.* u_core.detection_reset_aligned*}
 set detection_reset_stages {u_core.u_det_reset_sync.stage*}
 set detection_reset_driver u_core.u_det_reset_sync.u_bypass
+# resets whose trees repair leaves as built: rst_n from its pad to the synchronizers, and the detection and
+# core resets after them. Their leaves keep one load free for a later change in metal, and their nets longer
+# than half the repeater spacing have twice the spacing to their neighbours
+set kept_reset_drivers {u_pad_rst_n/p2c u_core.u_det_reset_sync.u_bypass/X u_core.u_core_reset_sync.u_bypass/X}
+set kept_reset_leaf_fanout 7
+set reset_tree_rule reset_tree_spacing
+set reset_tree_rule_length 300.0
 set reset_buffer sg13g2_buf_8
 set tree_root_buffer sg13g2_buf_16
 set tree_trunk_spacing 600.0
@@ -150,6 +192,10 @@ set clock_cluster_size 8
 # four of the tree's 4,027 buffers were leaves (run signoff-1.2)
 set clock_cluster_diameter 300.0
 set clock_max_skew 0.15
+# the leaves aim at this slew at the registers' clock pins. At the libraries' own aim of 83.6 ps a leaf took 6.0
+# registers on average of the 8 it may drive, and the tree grew to 2,581 buffers in the first builds of release 1.4;
+# sign-off allows 150 ps at the typical corner
+set clock_leaf_slew 0.120
 # insertion delay given to the SRAM clock pins in their run-time Liberty, so that each macro is clocked this
 # much before its registers; after the tree a macro that leads its earliest input register by less is moved
 # up its branch. At the fast corner the lead shrinks to about 0.3 of this and must still cover the inputs'

@@ -47,16 +47,20 @@ proc wire_shapes {net} {
     return $shapes
 }
 
-# utilization, every register counted as the scan flop
+# utilization of the design's cells, every register counted as the scan flop. The spare cells came after the
+# core was sized from the synthesized netlist, so they are reported apart
 set scan_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match $spare_pattern [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {[$master isCore] && ![$master isFiller]} {
         set cell_area [expr {$cell_area + ([string match sg13g2_*df* [$master getName]] ? $scan_area : $area)}]
     }
@@ -67,9 +71,9 @@ if {$keepout_size != $target_keepout} {
 set keepout [microns $target_keepout]
 set core_area [expr {double([$core dx]) * [$core dy] - double($keepout) * $keepout}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "utilization %.1f%% (cells %.3f mm2, SRAMs %.3f mm2, core less keep-out %.3f mm2)" \
+puts [format "utilization %.1f%% (cells %.3f mm2, SRAMs %.3f mm2, core less keep-out %.3f mm2), spare cells %.3f mm2 more" \
     [expr {100 * $utilization}] [expr {$cell_area / $dbu ** 2 / 1e6}] [expr {$macro_area / $dbu ** 2 / 1e6}] \
-    [expr {$core_area / $dbu ** 2 / 1e6}]]
+    [expr {$core_area / $dbu ** 2 / 1e6}] [expr {$spare_area / $dbu ** 2 / 1e6}]]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     fail "utilization is more than [expr {100 * $utilization_tolerance}] points from [expr {100 * $target_utilization}]%"
 }
@@ -177,8 +181,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# scan chains from each scan_in pad to its scan_out pad, through any buffers, delay cells and inverter pairs that
-# repair added
+# scan chains from each scan_in pad to the gate before its scan_out pad, through any buffers, delay cells and
+# inverter pairs that repair added
 proc loads_through_buffers {net} {
     set loads {}
     set pending [list $net 0]
@@ -200,9 +204,10 @@ proc loads_through_buffers {net} {
     return $loads
 }
 
+# spare registers stand outside the chains with their scan pins tied, which the spare check judges
 set scan_cells {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
         dict set scan_cells [$inst getName] 0
     }
 }
@@ -226,7 +231,7 @@ if {$scan_chain_count != $target_chains} {
 }
 for {set chain 0} {$chain < $target_chains} {incr chain} {
     set net [[[pad_instance "scan_in\[$chain\]"] findITerm p2c] getNet]
-    set end [[pad_instance "scan_out\[$chain\]"] getName]
+    set end [format $scan_hold_gate $chain]
     set length 0
     set last ""
     set reached 0
@@ -235,7 +240,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         foreach iterm [loads_through_buffers $net] {
             set pin [[$iterm getMTerm] getName]
             set name [[$iterm getInst] getName]
-            if {$name eq $end && $pin eq "c2p"} {
+            if {$name eq $end && $pin eq "B"} {
                 set reached 1
             } elseif {$pin eq "SCD"} {
                 lappend next [$iterm getInst]
@@ -248,7 +253,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         set net [[$last findITerm Q] getNet]
     }
     if {!$reached} {
-        fail "chain $chain stops after $length registers short of scan_out\[$chain\]"
+        fail "chain $chain stops after $length registers short of [format $scan_hold_gate $chain]"
     } elseif {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
     } elseif {$last ne "" && ![dict exists $static $last]} {
@@ -264,7 +269,8 @@ if {$longest > (1 + $target_chain_spread) * $shortest} {
 }
 set off_chain {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]] &&
+            ![string match $spare_pattern [$inst getName]]} {
         lappend off_chain [$inst getName]
     }
 }

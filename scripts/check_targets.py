@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release targets that sign-off has no figure for: the tree builder's clock buffers and the detection reset."""
+"""Release targets that sign-off has no figure for: the tree builder's clock buffers and the kept reset trees."""
 import argparse
 import re
 import sys
@@ -21,14 +21,14 @@ def clock_buffers(path):
     sys.exit(f"FAIL {path}: no count of clock buffers")
 
 
-def detection_reset(path):
+def reset_tree(path):
     figures = {}
     slacks = []
     for line in read_lines(path):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] in ("kept_buffers", "added_cells", "loads"):
+        if fields[0] in ("kept_buffers", "added_cells", "logic_loads", "loads"):
             figures[fields[0]] = int(fields[1])
         elif fields[0] == "worst":
             figures["worst"] = float(fields[1])
@@ -47,7 +47,7 @@ def detection_reset(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--clock-buffers", required=True)
-    parser.add_argument("--detection-reset", required=True)
+    parser.add_argument("--reset", action="append", required=True, metavar="NAME=REPORT")
     parser.add_argument("--max-clock-buffers", type=int, required=True)
     parser.add_argument("--min-recovery-ns", type=float, required=True)
     args = parser.parse_args()
@@ -58,15 +58,19 @@ def main():
     failed |= verdict == "FAIL"
     print(f"{verdict} clock buffers made by the tree builder: {buffers}, at most {args.max_clock_buffers}")
 
-    reset = detection_reset(args.detection_reset)
-    verdict = "PASS" if reset["worst"] >= args.min_recovery_ns else "FAIL"
-    failed |= verdict == "FAIL"
-    print(f"{verdict} detection reset recovery at the slow corner: worst {reset['worst']:+.3f} ns over "
-          f"{reset['loads']} loads, at least {args.min_recovery_ns:+.3f} ns")
-    verdict = "PASS" if reset["added_cells"] == 0 else "FAIL"
-    failed |= verdict == "FAIL"
-    print(f"{verdict} detection reset tree: {reset['kept_buffers']} buffers as built, {reset['added_cells']} cells "
-          f"added by repair")
+    for entry in args.reset:
+        name, _, path = entry.partition("=")
+        if not name or not path:
+            sys.exit(f"FAIL --reset {entry}: expected NAME=REPORT")
+        reset = reset_tree(path)
+        verdict = "PASS" if reset["worst"] >= args.min_recovery_ns else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} {name} reset recovery at the slow corner: worst {reset['worst']:+.3f} ns over "
+              f"{reset['loads']} loads, at least {args.min_recovery_ns:+.3f} ns")
+        verdict = "PASS" if reset["added_cells"] == 0 and reset["kept_buffers"] > 0 else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} {name} reset tree: {reset['kept_buffers']} buffers as built, {reset['added_cells']} cells "
+              f"added by repair")
     sys.exit(1 if failed else 0)
 
 

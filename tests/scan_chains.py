@@ -6,14 +6,22 @@ import sys
 
 
 MISO_CHAIN = 2
+# spare registers stand outside the chains while their clock pin is on their cluster's tie net
+SPARE_PREFIX = "spare_"
 
 
 def netlist_registers(text):
     scan = set()
     plain = set()
-    for match in re.finditer(r"^\s*sg13g2_(s?)df\w*\s+\\?(\S+)\s*\(", text, re.M):
-        (scan if match.group(1) else plain).add(match.group(2))
-    return scan, plain
+    spare = set()
+    for match in re.finditer(r"^\s*sg13g2_(s?)df\w*\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        name = match.group(2)
+        clock = re.search(r"\.CLK\(\s*\\?([^\s()]+)\s*\)", match.group(3))
+        if name.startswith(SPARE_PREFIX) and clock and clock.group(1).startswith(SPARE_PREFIX):
+            spare.add(name)
+        else:
+            (scan if match.group(1) else plain).add(name)
+    return scan, plain, spare
 
 
 def miso_driver(text, netlist):
@@ -83,13 +91,14 @@ def main():
     # every register of the netlist is a scan register in exactly one chain
     listed = [name for members in chains.values() for _, _, name in members]
     text = open(netlist).read()
-    registers, plain = netlist_registers(text)
+    registers, plain, spare = netlist_registers(text)
     if not registers:
         sys.exit(f"{netlist}: no scan registers found")
     duplicated = len(listed) - len(set(listed))
     missing = registers - set(listed)
     unknown = set(listed) - registers
-    print(f"scan chains: {len(registers)} scan registers in the netlist, {len(listed)} in the chain file")
+    print(f"scan chains: {len(registers)} scan registers in the netlist, {len(listed)} in the chain file, "
+          f"{len(spare)} spare registers outside the chains")
     for name in sorted(missing)[:10]:
         print(f"not in any chain: {name}")
     for name in sorted(plain)[:10]:
