@@ -76,6 +76,7 @@ proc hold_launch {inst pin} {
 # each delay cell by the class of its endpoints: scan shift into SCD, the SRAM inputs, the reset pins, and
 # for data pins the mode whose hold check is the tighter one. Data pins are also counted by whether the
 # launching register's clock tree is another than the capturing one's, a path that only mode shift times.
+set capture_tolerance 1e-12
 set counts [dict create]
 set between_trees 0
 set cells 0
@@ -100,7 +101,9 @@ foreach inst [$block getInsts] {
                 set path [lindex [find_timing_paths -scenes ${mode}_fast -path_delay min -to $name] 0]
                 lappend slacks [expr {$path eq "" ? inf : [$path slack]}]
             }
-            lappend classes [expr {[lindex $slacks 1] < [lindex $slacks 0] ? "capture" : "functional"}]
+            # most paths are timed alike in both modes and differ only by the timer's rounding, well under
+            # 1 ps, so only a check that is tighter in shift by 1 ps or more counts as capture
+            lappend classes [expr {[lindex $slacks 1] < [lindex $slacks 0] - $capture_tolerance ? "capture" : "functional"}]
             set launch [hold_launch $inst $name]
             if {$launch ne "NULL" && [$launch findITerm CLK] ne "NULL" && [$load findITerm CLK] ne "NULL" &&
                     [lindex [clock_root $launch] 0] ne [lindex [clock_root $load] 0]} {
@@ -115,8 +118,17 @@ foreach inst [$block getInsts] {
 
 set out [open $::env(RESULT) w]
 puts $out "cells from hold repair: $cells"
-foreach master {sg13g2_tiehi sg13g2_tielo} {
-    puts $out [format "%-12s %6d" $master [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] $master]]]
+set ties {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set kind [expr {[string match $spare_pattern [$inst getName]] ? "spare" : [regexp $revision_pattern [string map {\\ {}} [$inst getName]]] ? "revision" : "design"}]
+    dict incr ties "$master $kind"
+}
+foreach kind {design spare revision} {
+    foreach master {sg13g2_tiehi sg13g2_tielo} {
+        puts $out [format "%-12s %-8s %6d" $master $kind [expr {[dict exists $ties "$master $kind"] ? [dict get $ties "$master $kind"] : 0}]]
+    }
 }
 foreach class {scan_shift capture sram_input reset functional between_trees} {
     puts $out [format "%-12s %6d" $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]]
