@@ -50,7 +50,7 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 
 # interrupt and scan pins
 # the host samples irq asynchronously, and the scan pins carry nothing in operation, as scan_en at 0
-# deselects every scan input. They are bounded like asynchronous pins, to one core period from the
+# deselects every scan input and test_mode at 0 holds every scan_out at 0. They are bounded like asynchronous pins, to one core period from the
 # launching register's clock pin or from the pin, with no hold check. scan_in keeps an input delay so
 # that the scan inputs at the heads of the chains count as constrained.
 set_max_delay 8.474 -ignore_clock_latency -to [get_ports {irq scan_out[*]}]

@@ -72,7 +72,7 @@ reason = "the SRAM Liberty states the read data load limit as 6.4e-14 pF, below 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, and scan_out is tied low until then"
+reason = "the chains are stitched after global placement onto the gates that hold scan_out at 0 outside test mode, whose chain inputs are tied low until then; test_mode stays free, so scan_out is judged by the bench on the netlists instead"
 
 # test mode clears every register straight from rst_n
 [[crossing]]

@@ -10,7 +10,16 @@ synth = "build/synth/neath_vfb.v"
 def = "build/pnr/$layout.def"
 gds = "build/pnr/6_final.gds"
 
-# release 1.3 takes back the clock power of registers that hold their value (runs/signoff-1.2.rst: 66.34 mW)
+# release 1.4 adds spare cells and holds the scan outputs without giving back the power of release 1.3
+# (runs/signoff-1.3.rst: 44.22 mW)
 [[goal]]
 figure = "power_mw"
-max = 56.0
+max = 44.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
