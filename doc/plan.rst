@@ -519,6 +519,77 @@ Signals route on Metal1 to Metal5. Over a macro Metal1 to Metal4 are blocked, so
 
 The farthest read path runs from the top of the west outer column's channel (x = 221 um, y = 2032 um) to the age registers near the core's centre (1334, 1081 um), about 2.1 mm. At placement, with ideal clocks, bank ``e0`` has 4.80 ns of slack from its read-data register to the age register (run record place-wide). The read buses stay full-swing, repeated and registered at both ends. Low-swing signaling saves energy on such wires at a cost in latency (Behnam and Bojnordi, STFL: Energy-Efficient Data Movement with Slow Transition Fast Level Signaling, section 2), and here the schedule already gives the wire its own cycle.
 
+Spare cells
+-----------
+
+A fault found after the base layers are made is mended by a change to the metal and via layers alone only if the cells that the fix needs already stand near the fault. The chip therefore carries spare cells in clusters over every area where logic can stand, placed before the design's cells by ``flow/spare_cells.tcl``.
+
+Mix
+~~~
+
+One cluster holds the cells of the release 1.2 change, the largest functional change so far (run record eco-1.2), and one cell for each of the common small fixes that that change does not already cover. A fix larger than that, or one more on top of it, takes the next cluster, which lies within 2 x 158.5 um. That change added two registers and twelve gates to the registers unit: three ``a22oi``, three ``nand2``, one each of ``nand3``, ``nand4``, ``o21ai``, ``a21oi`` and ``a21o``, and an inverter. An ``a21o`` is taken as an ``a21oi`` and an inverter. A gate put into a path needs a ``nor2`` beside the ``nand`` gates, an inverted enable an inverter, an added enable a ``nand2`` or an ``a21oi``, a register stage a register, a 2:1 select a multiplexer, and a long net a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - from
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - the two registers of release 1.2, a register stage
+   * - ``sg13g2_a22oi_1``
+     - 3
+     - release 1.2
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - release 1.2, its ``a21o``
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - release 1.2
+   * - ``sg13g2_nand2_1``
+     - 3
+     - release 1.2, an added enable
+   * - ``sg13g2_nand3_1``
+     - 1
+     - release 1.2
+   * - ``sg13g2_nand4_1``
+     - 1
+     - release 1.2
+   * - ``sg13g2_nor2_1``
+     - 1
+     - a gate in a path
+   * - ``sg13g2_inv_1``
+     - 2
+     - release 1.2, its ``a21o``, an inverted enable
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a 2:1 select
+   * - ``sg13g2_buf_4``
+     - 1
+     - a buffer for a long net
+
+The spare register is the scan flip-flop ``sg13g2_sdfrbp_1``, which gives both ``Q`` and ``Q_N``. A metal change that takes it into use can also stitch it into a chain, so the chip keeps full scan (NEATH-VFB design review, row P3). The stitching leaves every cell named ``spare_*`` out of the chains. The 18 cells have 52 inputs, and the library's fanout limit of 8 gives each cluster 7 ``sg13g2_tielo`` cells of its own. One ``sg13g2_tiehi`` more, with no load, gives a fix its constant 1, such as a spare register's ``RESET_B`` held inactive (row P4). A cluster is 31.68 um wide in three rows.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+Every logic cell must have a spare of each kind within 200 um, measured in x plus y. Logic stands in the engine strip, in every bank channel and address region, in the registers unit's and the ingest's regions and beside the east pads, so every placeable row is covered, not a list of units. Points within a distance ``d`` in x plus y of a centre form a square turned by 45 degrees, and such squares tile the plane when their centres lie on a square grid of pitch ``d`` with every other point left out. The cells of a cluster lie up to 21.5 um in x plus y from its centre (half its width and one and a half rows), and a cluster may stand up to 20 um from its grid point, so ``d`` is 200 - 21.5 - 20 = 158.5 um (``spare_reach``, ``spare_snap``).
+
+The script takes the rows, less the placement blockages and a strip of 12 um beside every macro, which keeps the SRAMs' pin rows for the bank registers. It puts a cluster on the nearest free place of three rows within 20 um of each grid point, and none where there is no such place, as over an SRAM. It then samples every third row every 20 um and puts a further cluster at the nearest free place to each sample left out of reach, until none is. Every row is sampled from end to end every 20 um, so a logic cell lies at most 10 um from a sample, and a sample counts as reached only with that much to spare. On this floorplan that is 135 clusters on the grid and 16 more, 151 in all: 2,718 spare cells and 1,208 tie cells (1,057 ``sg13g2_tielo`` and 151 ``sg13g2_tiehi``), 0.053 mm2 or 4.4% of the design's cell area. A cluster inside a placement region joins that region. The figures are printed by the place stage and judged on the final layout by ``make release-targets``.
+
+Ties and keeping
+~~~~~~~~~~~~~~~~
+
+Every input of a spare cell is tied low to its cluster's own tie cells, at most 8 inputs on one, and every output is left open. A spare register's ``CLK``, ``D``, ``RESET_B``, ``SCD`` and ``SCE`` are tied low, so it is held in reset, holds 0, is on no clock tree and in no chain. The cells are placed and marked fixed before global placement, and the cells and tie nets are kept from design repair, tie cell sharing, resizing and removal. The spare registers are kept only after the clock tree is built, because the tree builder refuses kept registers. Spare cells are not in the synthesized netlist and do not count as synthesized cells. The placement check of the floorplan holds the design's own cells to the starting utilization of 52% within 2 points, since the core was sized from them at RTL freeze, and gives the spare cells' area apart. With them the rows hold 54.3%, 0.3 points over that band (NEATH-VFB design review, row P5).
+
+A metal-only change takes a spare by cutting its inputs from the tie net and wiring them on Metal1 to Metal5 and the vias between. A spare buffer or gate then drives its new load from its open output, and the tie cells left with fewer loads stay. A spare register takes its clock from the nearest leaf of its clock tree with a free load (through a spare inverter for the falling-edge registers of the detection output), its ``RESET_B`` from the nearest leaf of its reset tree, each of whose leaves keeps a load free (section Reset trees), or from the cluster's ``sg13g2_tiehi``, and its ``SCD`` and ``SCE`` from the chain it joins.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bits 7 to 0 of ``REVISION`` (NEATH-VFB interface, section Registers) come from ``vfb_revision``, which has for every bit a ``sg13g2_tiehi`` (``u_high``) and a ``sg13g2_tielo`` (``u_low``), and connects the bit to the one that its value selects. The unused cell stays, with its output open. The 16 cells, ``u_core.u_regs.u_revision.g_bit[0..7].u_high`` and ``u_low``, stand in two rows of four pairs at the middle of the registers unit's region, each bit's two cells side by side, and are kept from repair like the spare cells. A later revision flips a bit by moving its net from the output pin of one cell of the pair to that of the other, in Metal1 and Via1 beside the two cells, with no change to the base layers. Release 1.4 reads ``0x0114``.
+
 Power grid
 ----------
 
@@ -686,7 +757,7 @@ Each gate serves one group, and its enable is the valid bit of the stage before,
 
 The gates are placed by the placer beside their loads, and the tree builder builds a tree below each gate's output, so the gate stops the leaf buffers of its group. The enable is a register output or a small OR of them, and its setup check at the gate's clock pin is timed in both modes. The gate's clock arrives earlier than the registers' by the tree below it, about 0.5 ns at the slow corner, which the enable path loses from its period.
 
-The tree builder fills a leaf with up to 8 registers, the library's fanout limit, within a span of ``clock_cluster_diameter``. At 60 um the leaves of release 1.2 held 3.4 registers on average, and 3,051 of the tree's 4,027 buffers were leaves. With the gates the core clock has 238 gated nets, and at 300 um the tree needs 2,370 buffers, in trial 6 of run record cts-1.3 as in the release build of run signoff-1.3, with 188 hold cells at the tree stage.
+The tree builder fills a leaf with up to 8 registers, the library's fanout limit, within a span of ``clock_cluster_diameter``. At 60 um the leaves of release 1.2 held 3.4 registers on average, and 3,051 of the tree's 4,027 buffers were leaves. With the gates the core clock has 238 gated nets, and at 300 um the tree needs 2,370 buffers, in trial 6 of run record cts-1.3 as in the release build of run signoff-1.3, with 188 hold cells at the tree stage. The first builds of release 1.4 took 2,491 to 2,606 buffers, with 6.0 registers a leaf. The tree builder stated that its leaves aimed at a slew of 83.6 ps at the registers, the libraries' own aim, which a leaf of 8 registers over its span misses, and neither a wider span (2,561 buffers at 400 um, 2,550 at 500 um) nor the layout without spare cells (2,606) changed that (run record base-1.4). From release 1.4 the leaves aim at 120 ps (``clock_leaf_slew``), which takes the tree to 2,385 buffers. Sign-off holds the clock pins' slew to 150 ps at the typical corner, and the tree gives at most 75 ps there.
 
 In scan shift ``scan_en`` holds every gate open. In capture ``scan_en`` is 0, and each gate passes or stops the clock as its enable, a function of scan registers, says, so the registers behind it either capture or hold, and the enable path itself is tested through them. A reset of any domain in mid-pass reaches the registers behind a gate through their asynchronous reset pins, which need no clock, and the engine's synchronous ``clear`` acts on the valid bits, which stay on the free clock. Every new gate is also held open while its unit's reset is asserted. A simulator that starts the reset at its asserted level gives the registers no reset edge, so they take their reset value at the clock edges of the reset, and a gate closed in reset would leave them at 0 (NEATH-VFB design review, row G1).
 
@@ -703,7 +774,26 @@ Every register without a reset has its reset pin tied high, and the SRAMs' unuse
 Reset trees
 ~~~~~~~~~~~
 
-Every reset net with more than 8 reset pins is a balanced tree of ``sg13g2_buf_8`` from global placement on, with a ``sg13g2_buf_16`` beside the synchronizer's bypass multiplexer and a repeater of that size every 600 um along the trunk to the tree's top.
+Every reset net with more than 8 reset pins is a balanced tree of ``sg13g2_buf_8`` from global placement on, with a ``sg13g2_buf_16`` beside the synchronizer's bypass multiplexer and a repeater of that size every 600 um along the trunk to the tree's top. The leaves are formed within each placement region, so that no leaf buffer drives reset pins in two regions, and a buffer whose loads spread over more than 300 um in x plus y, half the repeater spacing, is a ``sg13g2_buf_16``.
+
+The core reset has 4,769 loads, 19 of them the clock gates' enables and 4,750 reset pins: 4,339 in the centre strip and beside the east pads, where no region is set, 266 in the registers unit's region, 12 in each of the twelve address regions and one in a bank channel. The ingest holds none, since its registers take the ingest's own reset. At 7 loads a leaf (see below) that gives 623, 38, 24 and 1 leaves, and with the levels above them, the root and the repeaters 789 buffers, of which the 24 with the widest loads are ``sg13g2_buf_16``. In release 1.3 design and timing repair were free to work on this tree. They made most of its buffers smaller, added 318 buffers of their own for slew and fanout, and left a chain of 35 buffers from the synchronizer to bank 11's write register, which carried the chip's worst setup path in mode ``func`` at the slow corner (core reset recovery, +0.923 ns in run signoff-1.3). From release 1.4 the core reset's tree is kept as built, like the detection reset's, and must keep at least 1.5 ns of recovery slack at the slow corner with no cell of repair in it. A kept tree gets no repair of slew, capacitance or fanout, so the sizes above are chosen for those limits, and sign-off's electrical check judges every one of its nets.
+
+Three trees are kept as built: ``rst_n`` from its pad to the synchronizers and the logic that forms their asynchronous inputs, and the core and detection resets below their synchronizers. ``rst_n`` was kept from the second trial of release 1.4 on (run record base-1.4). Left to repair, its net to the detection reset synchronizer at the east edge became a chain of about 60 small buffers, and the bypass path of test mode, held to one core period from the pin, missed by 6.36 ns.
+
+A kept tree is built for later changes in metal as well. Its leaves take at most 7 reset pins, so that a spare register taken into use can join the nearest leaf without breaking the library's fanout limit of 8. Above the leaves, a load that lies farther than 600 um from its buffer is reached through repeaters of the root's size every 600 um, as the trunk is. A buffer or the synchronizer whose place falls on a macro goes to the nearest row, and joins the fenced region there.
+
+Crosstalk on reset nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A neighbour that switches pulls a quiet reset net by charge through their coupling capacitance, against its driver and the net's own capacitance to ground. A dip deep and long enough on an asynchronous reset clears the registers behind it. The flip-flops' reset input was simulated from the kit's transistor netlist of ``sg13g2_sdfrbpq_1`` holding a 1, with a triangular dip on ``RESET_B`` of 0.1 to 1 ns at its base (``scripts/reset_glitch.py``). The least dip that clears it is 0.836 of the supply at the slow corner, 0.742 at the typical and 0.664 at the fast corner, all at 1 ns, and no dip of 0.1 ns clears it at any depth. Longer dips need less, 0.562 of the supply at 5 ns at the fast corner. A dip on a net above the leaves also passes through the tree's buffers, whose inputs switch near half the supply. The bound for every asynchronous set and reset net is therefore 0.40 of the supply, which keeps 0.16 below the long dip and about 0.1 below the buffers' threshold.
+
+``flow/report_reset_noise.tcl`` estimates the dip on every net that reaches a reset pin, and on the logic ahead of them up to registers and pads, as
+
+   V / VDD = Cc / (Cc + Cg) x (tau / tr) x (1 - exp(-tr / tau)),   tau = (Rd + Rw) (Cc + Cg)
+
+with ``Cc`` the coupling to switching neighbours, ``Cg`` the capacitance to ground and to quiet nets, ``Rd`` the driver's holding resistance from its Liberty delay tables (for a tie cell from the kit's transistor netlist), ``Rw`` the wire's resistance to its farthest load and ``tr`` the fastest aggressor edge. The report runs on sign-off's extraction at the slow corner and fails if any net lies above the bound.
+
+In release 1.3 the router's estimate warned on the detection reset's root net (0.74 to 0.78 of the supply). That net was a star of 3.07 mm on Metal4 and Metal5, from one ``sg13g2_buf_16`` to three buffers 0.8 to 0.9 mm away. Moving the synchronizer to the middle of its loads had put the driver near the loads' centre, so the trunk got no repeater, and the wire's resistance to the far ends (0.85 to 1.28 kohm) held the net more weakly than the driver (0.39 kohm). Its strongest neighbours were data and scan wires of the detection output along the east edge. A larger driver does not help, since the wire dominates, and the net already ran on the top signal layers. The cure is at the net: repeaters every 600 um on every branch of a kept tree, as above, and twice the spacing to its neighbours on every net of a kept tree longer than 300 um in x plus y, as a non-default routing rule (``reset_tree_spacing``). On a trial of release 1.3's tree the spacing rule alone took the root net's coupling from 54 fF to 21 fF.
 
 Until release 1.2 the detection reset synchronizer stood about 2.5 mm from its 23 loads, the falling-edge output registers along the east edge and the detection queue's read pointer. Design repair resized the trunk repeaters, took some out again and strung its own small buffers on the wire, so the recovery slack of those registers (+0.930 ns in run signoff-1.2) rested on repair's chain, and it was the chip's worst setup path. From release 1.3 the synchronizer, its bypass multiplexer, the gate that forms its asynchronous input and ``detection_reset_aligned`` are moved after global placement to the centre of the reset's loads, which shortens the half-cycle recovery path to the farthest load to about 1.3 mm. The register that aligns the detection reset moves with them, so the path into the synchronizer's asynchronous input stays short, and the longer wires are the core clock paths into that register, which have a whole cycle. The detection reset's tree is then marked so that design and timing repair leave its buffers and nets as built, and the flow reports its buffers. The recovery path must keep at least 1.5 ns at the slow corner. The move gives the clock divider another scan successor. The divider's output is the source of ``clk_det``, which hold repair leaves alone, so after the chains are stitched again its data and scan loads are put behind their own buffer (NEATH-VFB design review, row G2).
 
