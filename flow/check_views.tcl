@@ -33,7 +33,10 @@ proc object_net {name} {
         set object [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $object]
-    return [expr {[llength $net] ? [get_full_name $net] : "?"}]
+    if {![llength $net] || [catch {get_full_name $net} name]} {
+        return ""
+    }
+    return $name
 }
 
 # a net of the netlist with supply pins that reaches only the cells' supply pins
@@ -168,6 +171,7 @@ switch $::env(CHECK) {
         set kind ""
         set counts {}
         set listed {}
+        set open_outputs 0
         foreach line [split $report \n] {
             if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
                 dict set counts $kind $count
@@ -175,7 +179,9 @@ switch $::env(CHECK) {
             } elseif {[regexp {^ (\S+)$} $line -> driver] && $kind ne ""} {
                 dict incr listed $kind
                 set net [object_net $driver]
-                if {[dict exists $unrouted $net]} {
+                if {$net eq ""} {
+                    incr open_outputs
+                } elseif {[dict exists $unrouted $net]} {
                     puts "net $net has no wire in the layout"
                 } elseif {![supply_net $net]} {
                     fault "net $net is $kind (driver $driver)"
@@ -184,6 +190,8 @@ switch $::env(CHECK) {
                 fault "unread line of the annotation report: $line"
             }
         }
+        # the spare cells' outputs are open, so their drivers have no net to annotate
+        puts "$open_outputs drivers with an open output"
         foreach kind {unannotated {partially unannotated}} {
             if {![dict exists $counts $kind]} {
                 fault "the annotation report gives no count of $kind drivers"
@@ -233,7 +241,8 @@ switch $::env(CHECK) {
                 with_output_to_variable constant {
                     report_constant [get_ports $port]
                 }
-                if {[regexp {case=[01]} $constant]} {
+                # held by case analysis, or by logic behind it, as scan_out is by test_mode
+                if {[regexp {^\S+\s+[01](\s|$)} [string trim $constant]]} {
                     puts "port $port held constant by the mode, no arcs"
                 } elseif {$port in $clock_ports} {
                     puts "port $port is a forwarded clock, which the model leaves without arcs"
@@ -282,10 +291,17 @@ switch $::env(CHECK) {
             if {![llength $names]} {
                 fault $warning
             }
+            # a spare register's clock pin is tied, so it is unclocked by design
+            set spares 0
             foreach name $names {
-                if {![string match "*unconstrained endpoint*" $warning] || $name ni $clock_sources} {
+                if {[string match "*unclocked register*" $warning] && [string match $spare_pattern $name]} {
+                    incr spares
+                } elseif {![string match "*unconstrained endpoint*" $warning] || $name ni $clock_sources} {
                     fault "[string trimright $warning .]: $name"
                 }
+            }
+            if {$spares} {
+                puts "$spares spare register clock pins tied, unclocked by design"
             }
         }
         puts "[llength [all_clocks]] clocks, checked against [llength [get_cells *]] instances"
