@@ -1,7 +1,7 @@
 NEATH-VFB design review
 =======================
 
-The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements. Rows M1 to M12, E1 to E6 and G1 to G3 come from the later changes below.
+The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements. Rows M1 to M12, E1 to E6, G1 to G3 and P1 to P10 come from the later changes below.
 
 A row is closed when the test or run in its last column passes on the present design. Testbench runs are named as in ``tb/README.rst``, the project's own checks by their make target, and flow runs by their run record in ``runs/``. All eleven testbench runs pass. Every row of the first table is closed. R2 and S4 rest on sign-off's slack check of the routed chip, whose other layout checks still have open items (``signoff/pending``).
 
@@ -343,3 +343,81 @@ The cases that gave no fault were the first and last group of a pass through eve
      - ``make hold-cells`` on the release layout counts no hold cell at an SRAM input, and the tree stage's lead report gives at least 1.5 ns for all twelve macros (run signoff-1.3).
      - closed
 
+
+Spare cells, revision and resets (release 1.4)
+----------------------------------------------
+
+Release 1.4 adds clusters of spare cells, the ``REVISION`` register built from tie cells, a gate that holds every ``scan_out`` at 0 while ``test_mode`` is 0, and a core reset tree that repair leaves alone (NEATH-VFB design, sections Spare cells and Reset trees, and NEATH-VFB interface, sections Pins and Registers). The plan change was worked through before the RTL and flow were committed by a reviewer who wrote none of it, on the uncommitted change and its first build (synthesized, placed, routed and final databases and sign-off's extraction of the final one). The reviewer picked real nets at the core's east edge and in bank channel ``e0`` and measured each spare kind's distance from them, followed the spare ties, read the revision cells through synthesis and layout, timed the scan hold gates in both modes, and timed the core reset tree's recovery and removal at both corners on sign-off's extraction. Rows P1 to P10 are the faults shown.
+
+The cases that gave no fault were the reach to a failing net (every spare kind within 32 um of ``read_data[0]`` of bank 0 and within 74 um of ``read_data[10]`` in channel ``e0``, every gate kind within 160 um of ``det_data[0]`` at the east edge, and 121 um from the ingest beside the keep-out), the spare tie nets, each of which stays within its cluster, so that freeing a spare's inputs takes metal cuts alone, the revision cells, all 16 of which synthesis keeps and whose used cells each drive one read multiplexer gate and nothing else, the scan hold gates (in shift 20.34 to 20.65 ns of setup slack at the slow corner and 3.05 to 3.09 ns of hold slack at the fast corner, in func no path to ``scan_out``), and the core reset tree at both corners (recovery +5.251 ns slow and +6.961 ns fast, removal +1.382 ns and +0.524 ns, against +0.819 ns of recovery in release 1.3 on the same report, with no slew, capacitance or fanout fault). Sign-off's equivalence, ``size``, ``structure`` and ``placement`` checks passed with the spare cells in the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 26 6
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - P1
+     - The reference model and the testbench still took address ``0x0F`` as unlisted and expected 0. Sign-off's bench check on the change failed 5 of 17 runs (``registers``, ``reset_engine``, ``reset_ingest``, ``reset_chip`` and ``irq_record``) with "address 0x0f reads 0x0114, expected 0x0000".
+     - high
+     - The model gives ``0x0114`` at ``REVISION`` and ignores writes to it. ``registers`` writes it and reads it back, and the reset runs read it in the first frame after ``rst_n`` and after each reset of ``CTRL`` (``tb/README.rst``).
+     - Sign-off's bench check, 17 of 17 items with the new cases (run signoff-1.4), and on faulty copies of the RTL a ``REVISION`` of ``0x0113``, a writable one and one cleared by the resets each fail (``tb/README.rst``, Release 1.4).
+     - closed
+   * - P2
+     - The reset tree report followed every cell without a clock pin, so below the core reset it passed the 19 gates that form the clock gates' enables and counted them as cells added by repair ("FAIL core reset tree: 692 buffers as built, 19 cells added by repair"). Its recovery figure was the setup slack of an enable path.
+     - medium
+     - ``flow/report_reset_tree.tcl`` follows buffers, inverters and delay cells alone, times the ``RESET_B`` and ``SET_B`` pins and counts the other loads apart (19 on the core reset).
+     - ``make release-targets`` on the release layout: 789, 10 and 10 buffers as built and none added in the core, detection and ``rst_n`` trees (run signoff-1.4). On release 1.3's layout the same report fails with 900 cells added and +0.923 ns.
+     - closed
+   * - P3
+     - A spare ``sg13g2_dfrbp_1`` has no scan input, so a register that a metal change takes from the spares runs outside every chain and the chip loses full scan, and the scan chain test exempted registers by their name alone.
+     - medium
+     - The spare registers are ``sg13g2_sdfrbp_1`` with ``SCD`` and ``SCE`` tied low. The scan chain test exempts a spare register only while its clock pin is on its cluster's tie net, and the spare check fails a spare input on any net but its own cluster's tie.
+     - The scan chain test passes on the placed netlist with 302 spare registers outside the chains, and fails on a copy with one spare register's clock on a clock leaf ("not in any chain: spare_0_sdfrbp_1_0"). The spare check in ``make release-targets`` (run signoff-1.4).
+     - closed
+   * - P4
+     - A spare register at the east edge could not stand in for a detection register in metal alone: the clusters held no ``sg13g2_tiehi`` (the nearest was 578 um from cluster 143) for a ``RESET_B`` held inactive, and 649 of the 712 core reset tree nets drove 8 pins, the fanout limit, so a spare register could not join a reset leaf. Its clock needs a spare inverter for the falling-edge registers there.
+     - medium
+     - Each cluster has one ``sg13g2_tiehi`` with no load. The kept trees' leaves take at most 7 reset pins. The plan gives the metal steps for taking a spare register into use (NEATH-VFB design, section Ties and keeping).
+     - ``make release-targets`` finds every spare kind within 200 um of every logic cell and 151 ``sg13g2_tiehi`` in the place stage's list, and the kept trees' leaves drive at most 7 reset pins (run signoff-1.4). No change in metal was tried, so the steps themselves are untested.
+     - closed
+   * - P5
+     - The floorplan check leaves the spare cells out of utilization. With them the placed rows hold 54.1%, over the 54.0% that the check allows the design (52% and 2 points).
+     - medium
+     - None that keeps both. The core was sized at RTL freeze from the synthesized netlist, and the spare count follows from the 200 um reach. The check judges the design's cells (53.4%) and prints the spare area apart, and the total with spare cells, 54.3%, stands in the README's open items.
+     - ``make check-floorplan`` on the release layout prints both figures (run signoff-1.4).
+     - open
+   * - P6
+     - The spare reach check marked 10 um squares as covered up to 19 squares from a spare, so a logic cell 209 um from the only spare of a kind passed.
+     - low
+     - Covered squares reach 18 steps, so that every point in them lies within 200 um of the spare. The spare list stays the place stage's record, which ``make`` remakes with the place stage, because the check also compares the final places and sizes with it.
+     - A DEF with one spare inverter and a ``nand2`` 209.2 um away fails the check, and the same at 189.2 um passes. The check passes on the release layout (run signoff-1.4).
+     - closed
+   * - P7
+     - The reset noise report stopped on the routed database ("no rise delay table for sg13g2_tielo/L_LO"), because the spare registers' ``RESET_B`` make their clusters' tie nets reset nets.
+     - low
+     - The report takes ``sg13g2_tielo``'s holding resistance, 1.45 kohm at the slow corner, from the kit's transistor netlist, as it does ``sg13g2_tiehi``'s (2.65 kohm), and judges those nets too.
+     - ``make release-targets`` runs the report on sign-off's slow extraction of the release layout: 2,408 reset nets, none above 0.40 (run signoff-1.4).
+     - closed
+   * - P8
+     - Equivalence takes ``scan_out`` off both sides and holds only ``scan_en``, so no proof covers the rule that ``scan_out`` is 0 while ``test_mode`` is 0, and the stated reasons described release 1.3.
+     - low
+     - Holding ``test_mode`` at 0 in equivalence would take every test-mode path out of the proof, so ``test_mode`` stays free there. The bench's ``scan_out`` monitor judges the rule in every run on the RTL and, through sign-off's gatesim check, on the synthesized and final netlists. The reasons in the sign-off configuration and the functional constraints are rewritten.
+     - Sign-off's bench and gatesim checks run the monitor on the RTL and on the synthesized and final netlists (run signoff-1.4). A faulty copy of the RTL whose gate ignores ``test_mode`` fails it ("scan_out[3] is 1 at 374919.419 ns, after a change of scan_out, while test_mode is 0").
+     - closed
+   * - P9
+     - The mix table said that one cluster also covers a register stage, an added enable and an inverted enable, while the release 1.2 change alone uses every register, ``a21oi``, ``nand2`` and inverter of a cluster.
+     - low
+     - The plan says that one cluster holds the release 1.2 change and one cell for each common fix that it does not cover, and that more takes the next cluster, within 2 x 158.5 um.
+     - NEATH-VFB design, section Mix.
+     - closed
+   * - P10
+     - No release check watched the revision cells, so a later build whose repair took a bit's net off its tie cell would leave a metal flip without effect.
+     - low
+     - ``scripts/check_revision.py`` in ``make release-targets`` requires the 16 cells fixed, each pair side by side in one row, each bit's net on the cell that the RTL's value selects with a load, and the other cell's output open.
+     - The check passes on the release layout and fails when asked for ``0x15`` ("bit 0: u_high drives nothing") (run signoff-1.4).
+     - closed
