@@ -306,3 +306,33 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
      - 1.176 mm2
      - `release-1.3 <release-1.3.rst>`__
+   * - base-1.4 trials 1 to 5
+     - working trees between 1de3a9b and 2b02bdf
+     - spare cells, kept reset trees and the clock leaves, to the final layout
+     - -6.363 (func slow, trial 2); +0.458 (shift slow, trial 5)
+     - 0.000 (trial 5)
+     - +0.098 (fast, trial 5)
+     - \-
+     - trial 1: DRC 0 markers, LVS 24 of 24, goals fail on power 44.66 mW
+     - 2,385 clock buffers and 43.03 mW (trial 5)
+     - `base-1.4 <base-1.4.rst>`__
+   * - signoff-1.4
+     - 2b02bdf
+     - ``make signoff`` from a clean checkout: spare cells, revision register and kept reset trees to the GDS, own checks, whole sign-off, release targets
+     - +0.458 (shift slow), +0.936 (func slow)
+     - 0.000
+     - +0.098 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical open on the two tool rows
+     - 1.236 mm2, 0.053 of it spare cells
+     - `signoff-1.4 <signoff-1.4.rst>`__
+   * - release-1.4
+     - build of 2b02bdf
+     - ``signoff run --release`` on the build of signoff-1.4
+     - +0.458 (shift slow), +0.936 (func slow)
+     - 0.000
+     - +0.098 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
+     - 1.236 mm2
+     - `release-1.4 <release-1.4.rst>`__

@@ -99,7 +99,7 @@ Release 1.3 against 1.4
 
 The figures of 1.3 are those of its run record. Placed cells count every cell but fill, decap, pads, bond pads, macros and spare cells. The capture hold cells of 1.4 are counted by the rule of 1 ps; by the rule of 1.3, any amount tighter in shift, they are 136 (``make capture-hold``), against 606 in 1.3.
 
-The clock network lost 1.08 mW. Its leaves now aim at 120 ps and hold 6.3 registers on average against 6.2, and the tree has 2,385 buffers (run record base-1.4, trial 4). The pads lost 0.08 mW; ``scan_out`` drew nothing in 1.3 either, since the chains then ended on registers that hold, and now a gate holds it. Hold cells fell from 751 to 395. The capture class fell because 543 of 1.3's 606 were paths timed alike in both modes, which the class no longer counts, and because the new tree needs fewer cells on its gated branches. The 58 cells at SRAM inputs are new: releases 1.1 to 1.3 needed none there. Their paths were not traced.
+The clock network lost 1.08 mW. Its leaves now aim at 120 ps and hold 6.3 registers on average against 6.2, and the tree has 2,385 buffers (run record base-1.4, trial 4). The pads lost 0.08 mW; ``scan_out`` drew nothing in 1.3 either, since the chains then ended on registers that hold, and now a gate holds it. In this run's power of every instance the four ``scan_out`` pads and their gates have no internal or switching power, leakage alone. Hold cells fell from 751 to 395. The capture class fell because 543 of 1.3's 606 were paths timed alike in both modes, which the class no longer counts, and because the new tree needs fewer cells on its gated branches. The 58 cells at SRAM inputs are new: releases 1.1 to 1.3 needed none there. Their paths were not traced.
 
 The worst setup path in mode func at the slow corner is no longer a reset's recovery. The worst over both modes is again the half-cycle path of the detection outputs into the tester's strobe in mode shift, +0.458 ns, and the worst hold path is +0.098 ns at the fast corner.
 
@@ -128,7 +128,7 @@ Board timing (``make board-timing``), the farthest banks' paths (``make bank-pat
 Not checked or open
 -------------------
 
-- The electrical check's two tool rows, as in releases 1.0 to 1.3, tried again on this layout (run record release-1.4). The chip is not signed off.
+- The electrical check's two tool rows, as in releases 1.0 to 1.3, tried again on the second build of this layout and refused (run record release-1.4). The chip is not signed off.
 - No change in metal and via layers was made on this database, so the spare cells, the revision cells' flip and the kept trees' free leaf loads serve a later change untried.
 - The 58 hold cells at SRAM inputs were not traced.
 - The tie cell target of release 1.1 stays open: 3,557 design tie cells against 1,400.
