@@ -1,7 +1,19 @@
 NEATH-VFB integration notes
 ===========================
 
-NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 7aadc79 (run record signoff-1.1) unless a row names another run.
+NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 7aadc79 (run record signoff-1.1) unless a row or section names another run.
+
+Release 1.4
+-----------
+
+Release 1.4 is built again from its RTL as a base for later changes in metal and via layers alone (run record signoff-1.4). The pins, pad ring, bond list, outline, supply grid and clocks are those of release 1.3, and the software of release 1.3 runs unchanged. What changes for the board, the software and the tester:
+
+- A read-only register ``REVISION`` at address ``0x0F`` reads ``0x0114``: part number ``0x01`` in bits 15 to 8 and the release, 1 and 4, in bits 7 to 0. Releases 1.0 to 1.3 read 0 there. A host that reads 0 has release 1.3 or older and must not rely on ``IRQ_STATUS`` bit 4, since it cannot tell release 1.1 from 1.2 and 1.3 (NEATH-VFB interface, section Registers). A later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0.
+- Every ``scan_out`` pin is 0 while ``test_mode`` is 0, whatever the chains hold. In test mode each pin shows the last register of its chain as before, through one gate more. In operation the four pads no longer switch their 10 pF, which sign-off's power of the workload confirms.
+- The workload's core power is 43.03 mW as sign-off counts it (44.22 mW in release 1.3), and the static drop 0.34% on ``vdd`` and 0.31% on ``vss``.
+- The board timing sheet and the floorplan note's paths below are taken again on release 1.4. In test mode ``scan_en`` now needs 3.86 ns before the falling edge of ``clk`` at the slow corner, against 8.65 ns in release 1.3, well inside the tester's window.
+- The chains keep their lengths but not their members, so every scan pattern changes (section Scan). 302 spare registers stand outside the chains.
+- The die holds 151 clusters of spare cells and the revision's tie cells, which a later change in metal can take into use. They draw leakage alone.
 
 Release 1.3
 -----------
@@ -477,7 +489,7 @@ North side, leads 65 to 80, east to west. The clock enters near the middle.
 Board timing sheet
 ------------------
 
-The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database of release 1.3 with sign-off's extraction (run record signoff-1.3, commit e165a3b), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
+The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database of release 1.4 with sign-off's extraction (run record signoff-1.4, commit 2b02bdf), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
 
 .. list-table::
    :header-rows: 1
@@ -490,40 +502,40 @@ The board's side of each interface is given in NEATH-VFB interface, section Boar
    * - ``vid_data``, ``vid_valid``, ``vid_sol``, ``vid_sos``
      - ``vid_clk`` rising
      - setup / hold needed at the pins (a negative hold is none)
-     - 1.756 / 0.316 ns
-     - 0.814 / 0.290 ns
+     - 1.453 / 0.421 ns
+     - 0.687 / 0.279 ns
    * - ``det_data``, ``det_valid``, ``det_last``
      - ``det_clk`` rising
      - earliest / latest change after the edge
-     - 7.996 / 10.020 ns
-     - 8.016 / 9.239 ns
+     - 7.934 / 10.356 ns
+     - 7.982 / 9.393 ns
    * - ``det_ready``
      - ``det_clk`` rising
      - setup / hold needed at the pins (a negative hold is none)
-     - 8.107 / -6.137 ns
-     - 3.560 / -2.581 ns
+     - 8.718 / -6.686 ns
+     - 3.814 / -2.814 ns
    * - ``spi_miso``
      - ``spi_sck`` falling
      - earliest / latest change after the edge
-     - 6.213 / 7.472 ns
-     - 2.399 / 3.333 ns
+     - 6.269 / 7.534 ns
+     - 2.417 / 3.352 ns
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sck`` rising
      - setup / hold needed at the pins; the setup is ``spi_cs_n``'s before the falling edge at 25 ns, and a negative hold is none
-     - 1.962 / -1.125 ns
-     - 0.926 / -0.412 ns
+     - 3.126 / -0.582 ns
+     - 1.407 / -0.205 ns
    * - ``scan_in``, ``scan_en``
      - ``clk`` rising, test mode
      - setup / hold needed at the pins; the setup is ``scan_en``'s before the falling edge at 20 ns
-     - 8.649 / 0.947 ns
-     - 3.158 / 0.477 ns
+     - 3.859 / 1.016 ns
+     - 1.289 / 0.519 ns
    * - ``scan_out``
      - ``clk`` rising, test mode
      - earliest / latest change after the edge
-     - 7.427 / 10.029 ns
-     - 2.881 / 4.241 ns
+     - 7.311 / 9.492 ns
+     - 2.908 / 4.155 ns
 
-Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 8.0 to 10.0 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 6.9 ns of setup and 8.0 ns of hold at 59 MHz, against its 4 ns and 2 ns with 0.5 ns of board skew. ``spi_miso`` is valid 7.5 ns after the falling edge of ``spi_sck`` at the slow corner, against 20 ns. In test mode ``scan_en`` must reach the pin 8.65 ns before the falling edge of ``clk`` at the slow corner, 11.35 ns after the rising edge at 25 MHz, which the tester's window of 2 to 10 ns meets with 1.35 ns to spare (2.33 ns needed in release 1.2). The 19 clock gates of release 1.3 take ``scan_en`` too. ``irq`` is sampled asynchronously and has no entry.
+Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 7.9 to 10.4 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 6.6 ns of setup and 7.9 ns of hold at 59 MHz, against its 4 ns and 2 ns with 0.5 ns of board skew. ``spi_miso`` is valid 7.5 ns after the falling edge of ``spi_sck`` at the slow corner, against 20 ns. In test mode ``scan_en`` must reach the pin 3.86 ns before the falling edge of ``clk`` at the slow corner, 16.14 ns after the rising edge at 25 MHz, which the tester's window of 2 to 10 ns meets with 6.14 ns to spare (8.65 ns needed in release 1.3). ``scan_out`` changes 7.3 to 9.5 ns after the rising edge of ``clk`` in test mode, through the gate that holds it at 0 outside test mode, against the strobe 10 ns before the next edge. ``irq`` is sampled asynchronously and has no entry.
 
 ``det_clk`` runs at half the ``clk`` rate, 59 MHz at a 118 MHz ``clk``, and is held low while ``rst_n`` is low.
 
@@ -582,7 +594,7 @@ The tester holds ``test_mode`` at 1 and shifts all four chains at once at 25 MHz
      - 22
      - 2606 (2604 in release 1.1)
 
-The figures are those of the release 1.2 netlist of run signoff-1.2, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. The ECO put the two new registers, ``irq_enable[4]`` and ``irq_status[4]``, into chain 3 after ``u_core.u_engine.u_sequencer.pass_elapsed[0]``, away from its scan-in end; the other three chains are those of release 1.1 (run signoff-1.1). Release 1.3 is placed and stitched anew. Its chains have the same lengths and falling-edge registers, with other members, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.3). The tester's patterns for all four chains change.
+The figures are those of the release 1.2 netlist of run signoff-1.2, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. The ECO put the two new registers, ``irq_enable[4]`` and ``irq_status[4]``, into chain 3 after ``u_core.u_engine.u_sequencer.pass_elapsed[0]``, away from its scan-in end; the other three chains are those of release 1.1 (run signoff-1.1). Release 1.3 is placed and stitched anew. Its chains have the same lengths and falling-edge registers, with other members, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.3). The tester's patterns for all four chains change. Release 1.4 is placed and stitched anew as well, with the same lengths and falling-edge registers, and each chain now ends on a gate that passes its last register only while ``test_mode`` is 1, which adds no shift. The scan shift simulation unloaded every chain of its netlist (run signoff-1.4), and the spare registers stand outside the chains with their scan pins tied.
 
 Floorplan note
 --------------
@@ -660,7 +672,7 @@ The twelve SRAMs stand in six columns of two, three on each side of the core, wi
 
 Each bank's registers sit in a 60 um channel on the pin side of its macro, and each read and write data register is placed beside its own SRAM pin. No standard cell stands within 2.4 um of a macro's long edges or one row (3.78 um) of its ends. The 400 x 400 um keep-out at the core's south-west corner holds no cell, wire, strap or fill. The logic of the engine fills the centre strip from x = 773.58 um to 1894.56 um, where the placer puts the four lanes two by two around the crossbar.
 
-The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away, with ``o0`` beside it. The figures below come from ``make bank-paths`` on the final database with sign-off's extraction (run record signoff-1.1, commit 7aadc79).
+The farthest bank from the age registers near the core's centre is ``e0``, whose read-data registers at the top of the west outer channel are about 2.1 mm away, with ``o0`` beside it. The figures below come from ``make bank-paths`` on the final database of release 1.4 with sign-off's extraction (run record signoff-1.4, commit 2b02bdf).
 
 .. list-table::
    :header-rows: 1
@@ -668,14 +680,14 @@ The farthest bank from the age registers near the core's centre is ``e0``, whose
    * - result
      - value
    * - setup slack, read-data register to age register, slow corner
-     - +4.987 ns for ``e0`` and +4.305 ns for ``o0``
+     - +4.897 ns for ``e0`` and +4.392 ns for ``o0``
    * - setup slack into the address register, slow corner
-     - +5.550 ns for ``e0`` and +4.404 ns for ``o0``, both from the history's write path
+     - +5.016 ns for ``e0`` and +4.619 ns for ``o0``, both from the history's write path
    * - SRAM read into the read-data register, slow corner
-     - +2.252 ns for ``e0`` and +2.430 ns for ``o0``, with the macro clocked at least 1.5 ns ahead of the registers on its inputs and each register beside its pin
+     - +2.356 ns for ``e0`` and +2.317 ns for ``o0``, with the macro clocked at least 1.5 ns ahead of the registers on its inputs and each register beside its pin
    * - hold slack of the same paths, fast corner
-     - +0.362, +0.323 and +1.690 ns for ``e0``'s read, address and SRAM paths, +0.420, +0.390 and +1.551 ns for ``o0``'s; the whole chip's worst hold slack is +0.026 ns (run record signoff-1.1)
+     - +0.299, +0.423 and +1.634 ns for ``e0``'s read, address and SRAM paths, +0.354, +0.370 and +1.634 ns for ``o0``'s; the whole chip's worst hold slack is +0.098 ns (run record signoff-1.4)
    * - bank address to lane input, every bank
      - 5 cycles for each of the twelve banks, on the RTL (``make latency``) and on the final netlist (``make latency-netlist`` with ``LATENCY_NETLIST=build/pnr/6_final.v``)
    * - utilization after placement
-     - 53.4% with scan registers, tie cells and repair buffers (``make check-floorplan``, run record signoff-1.1)
+     - 53.4% with scan registers, tie cells and repair buffers, and 54.3% with the 0.053 mm2 of spare cells (``make check-floorplan``, run record signoff-1.4)
