@@ -610,7 +610,7 @@ The power is estimated until the workload's activity has been run through the po
 
 with ``j`` the current density, ``p`` the strap pitch, ``R`` the sheet resistance, ``L`` the length and ``w`` the width. For the TopMetal1 straps (0.021 ohm/sq, L = 2162 um, w = 6 um) that is 4.0 mV at 20 mA/mm2 and 9.2 mV at 45 mA/mm2, within the mesh's 12 mV. The TopMetal2 straps (0.0145 ohm/sq, L = 2668 um, w = 10 um) give 2.5 mV at the average density. The east side has no core supply pad, and the ring's drop to its middle is estimated at about 10 mV, which the IR run must confirm.
 
-The workload's power at sign-off was 66.34 mW in release 1.2 (run signoff-1.2): 15.1 mW in the clock network, 22.0 mW in the registers, 20.3 of it at their clock pins, 16.9 mW in the SRAMs and 10.0 mW in the pads. Release 1.3 must stay at or below 56 mW. The clock gates of section Clock gates take back about 13.7 mW of register power by the table there, and the tree's fuller leaves and the stopped leaf buffers take back part of the clock network's.
+The workload's power at sign-off was 66.34 mW in release 1.2 (run signoff-1.2): 15.1 mW in the clock network, 22.0 mW in the registers, 20.3 of it at their clock pins, 16.9 mW in the SRAMs and 10.0 mW in the pads. Release 1.3 must stay at or below 56 mW. The clock gates of section Clock gates take back about 13.7 mW of register power by the table there, and the tree's fuller leaves and the stopped leaf buffers take back part of the clock network's. Release 1.3 gave 44.22 mW (run signoff-1.3). Release 1.4 adds spare cells, which only leak, and must stay at or below 44.5 mW; it gave 43.03 mW, with 1.08 mW less in the clock network from the leaves' slew aim (run signoff-1.4).
 
 The grid also meets the DC current limits of the technology LEF. A TopMetal1 strap carries at most about 2.1 mA (4.9 mA over the SRAMs) against 90 mA for 6 um at 15 mA/um. A ring branch carries at most about 60 mA against 320 mA for 20 um of TopMetal2. A Metal1 rail segment between straps carries about 5 uA against 0.44 mA. A reading macro draws about 6.8 mA from each net, which the Via4 arrays on its strapped bars carry at 0.4 mA a cut with at least 20 cuts per net per macro. The IR check feeds each net at its pads.
 
@@ -980,7 +980,7 @@ With the wider fill cells placed first, the GDS of run signoff-closure (commit 5
 Test
 ----
 
-The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement and ordered again by clock leaf after the tree (section Scan chain order), and the longest chain must be at most 10% longer than the shortest. Each chain ends on a rising-edge register of ``clk_core``, never on the first stage of a synchronizer.
+The design has full scan with ``sg13g2_sdfrbp`` flops in four chains, each with its own ``scan_in`` and ``scan_out`` pad on the south edge. The chains are stitched by location after the first global placement and ordered again by clock leaf after the tree (section Scan chain order), and the longest chain must be at most 10% longer than the shortest. Each chain ends on a rising-edge register of ``clk_core``, never on the first stage of a synchronizer. From release 1.4 that register feeds its ``scan_out`` pad through ``vfb_scan_hold``, an ``and2`` per chain with ``test_mode``, so the pads are 0 in operation. The RTL ties the gates' chain inputs to 0, and the stitching connects the last register there.
 
 .. list-table::
    :header-rows: 1
