@@ -183,6 +183,37 @@ The worst net in several variants was a repair inverter on the logic ahead of th
 
 The router's own warning, RSZ-9971, stayed between 0.67 and 0.78 of the supply in every variant and in every trial of release 1.4. Its model is not documented; it is about twice the project's estimate at placement and seven to ten times it on the extraction.
 
+Capture hold cells of release 1.3 traced
+----------------------------------------
+
+``flow/report_capture_hold.tcl`` traced each of the 606 capture hold cells of release 1.3's final layout (``make hold-cells`` on its build with sign-off's extraction) through its path at both corners in both modes, and ``scripts/capture_hold_classes.py`` grouped them by cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - skew, worst and typical
+     - slack without the cell, least
+   * - same path in both modes, launch and capture behind different clock gates
+     - 538
+     - 0.132, 0.097 ns
+     - +0.054 ns (372 below the repair's 0.1 ns margin)
+   * - same path in both modes, only the capture behind a gate
+     - 5
+     - 0.119, 0.118 ns
+     - +0.085 ns
+   * - shift only, from the tester's inputs
+     - 40
+     - 
+     - -0.413 ns at the slow corner (33 below 0)
+   * - shift only, video tree into the core
+     - 23
+     - 0.129, 0.112 ns
+     - +0.058 ns
+
+For the first two classes, 543 cells, mode shift times the same registers and clock paths as func and comes out smaller only by the timer's rounding, 0.1 fs to 0.1 ps, so the class rule of ``make hold-cells`` (any amount tighter in shift) called them capture. The rule now takes 1 ps, the report's resolution. Their cause is the 5% derate on about 1.2 ns of clock path that gated branches do not share (the reduction's 32 cell gates into its emit gate, 333 cells, S6 into the cell gates, 70, and the sequencer's stages, 116), with the real imbalance about 0.03 ns. A trial at the tree stage that put the reduction's gates behind one buffer took the gated-branch cells of that stage from 137 to 73, but added 194 clock buffers and raised the sequencer's pairs, and was not taken. On release 1.4 the class counts 100 cells by the new rule and 136 by the old; ``make capture-hold`` on run signoff-1.4 gives 30 from tester inputs, 74 between trees, 21 with only the capture gated and 9 between gated branches.
+
 Not checked
 -----------
 
