@@ -326,7 +326,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - ``IRQ_STATUS``
      - read, write 1 to clear
      - ``0x0000``
-     - ``[0]`` dropped, ``[1]`` grid error, ``[2]`` refused write, ``[3]`` scan done, ``[4]`` record (from release 1.2)
+     - ``[0]`` dropped, ``[1]`` grid error, ``[2]`` refused write, ``[3]`` scan done, ``[4]`` record (from release 1.2), ``[5]`` queue full (from release 1.5)
    * - ``0x04``
      - ``IRQ_ENABLE``
      - read, write
@@ -375,7 +375,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
    * - ``0x0F``
      - ``REVISION``
      - read
-     - ``0x0114`` (release 1.4)
+     - ``0x0115`` (release 1.5)
      - ``[15:8]`` part number, ``0x01``; ``[7:4]`` major and ``[3:0]`` minor release (from release 1.4)
    * - ``0x10``
      - ``LINES_DROPPED``
@@ -403,7 +403,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - ``0x0000``
      - longest pass in ``clk`` cycles, from its first group to its last, both counted
 
-``REVISION`` tells releases apart. It reads ``0x0114`` in release 1.4, and a later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0. Releases 1.0 to 1.3 have no ``REVISION`` register, so address ``0x0F`` reads 0 there, and a host that reads 0 must treat the chip as release 1.3 or older: ``IRQ_STATUS`` bit 4 then exists only if the chip is release 1.2 or 1.3, which the host cannot tell from release 1.1 by reading. The value is fixed by cells, not by a register, so it reads the same in the first ``clk`` cycle after every reset and needs no clock.
+``REVISION`` tells releases apart. It reads ``0x0114`` in release 1.4 and ``0x0115`` in release 1.5, and a later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0. Releases 1.0 to 1.3 have no ``REVISION`` register, so address ``0x0F`` reads 0 there, and a host that reads 0 must treat the chip as release 1.3 or older: ``IRQ_STATUS`` bit 4 then exists only if the chip is release 1.2 or 1.3, which the host cannot tell from release 1.1 by reading. The value is fixed by cells, not by a register, so it reads the same in the first ``clk`` cycle after every reset and needs no clock.
 
 .. list-table::
    :header-rows: 1
@@ -417,6 +417,9 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
    * - 1.4
      - ``0x0114``
      - a full set of masks
+   * - 1.5
+     - ``0x0115``
+     - the metal and via layers of release 1.4 changed
 
 The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history. An event in the same cycle as a write that clears its bit leaves the bit set.
 
@@ -425,6 +428,14 @@ From release 1.2, ``IRQ_STATUS.record`` (bit 4) is set each time the second beat
 Only ``rst_n`` and a write of 1 clear the bit. The detection reset leaves it as it is. A record whose second beat is taken before ``det_valid`` falls is counted and sets the bit, even after ``CTRL`` bit 3 reads 1. A record of which only the first beat was taken by then is lost and sets nothing.
 
 A host clears bit 4 before it reads ``RECORDS``. A record counted after the clear lands sets the bit again, so no record is left without an interrupt. The bit merges records while it is set, so ``RECORDS`` and not the number of interrupts gives the count. A host writes 0 to unused bits. Software written for release 1.1 that writes 1 to bit 4 of ``IRQ_ENABLE`` gets ``irq`` from every record on release 1.2, so it must leave that bit at 0. In release 1.1 bit 4 of both registers reads 0 and ignores writes.
+
+From release 1.5, ``IRQ_STATUS.queue_full`` (bit 5) tells the host that the detection queue holds up the engine, before lines are lost. The reduction offers each record to the queue, and the queue takes it unless it already holds 8 records or the detection reset is 1. The bit is set at every rising edge of ``clk`` that ends a cycle in which the reduction offers a record, the queue holds 8 records and ``CTRL`` bit 3 is 0. The engine then waits, and the ingest drops lines once its own queue fills, which ``IRQ_STATUS.dropped`` reports later. The queue empties at one record every four ``clk`` cycles at most, so the bit can be set while the host takes every beat, whenever passes send records faster than that. ``IRQ_ENABLE`` bit 5 passes the bit to ``irq`` like the other bits, so ``irq`` rises one ``clk`` cycle after the edge that sets the bit.
+
+The reduction keeps offering its record while the queue stays full, so the bit is set again at every edge of the wait. A write of 1 to bit 5 clears it only at an edge that ends a cycle without the event, and a write that lands during the wait leaves the bit set. A host therefore takes beats until the engine runs again, and then clears the bit.
+
+Only ``rst_n`` and a write of 1 clear the bit. It is 0 in the first ``clk`` cycle after ``rst_n`` rises, and the reduction holds no record then. The resets of ``CTRL`` leave the bit as it is. The detection reset empties the queue and stops the event from the first ``clk`` edge after its write lands. The engine reset withdraws the reduction's record at that edge, which can still set the bit, and no later edge sets it while the reset lasts.
+
+Software written for release 1.4 is unaffected as long as it writes 0 to unused bits, as required: bit 5 of ``IRQ_ENABLE`` stays 0, so ``irq`` behaves as in release 1.4. Such software can read bit 5 of ``IRQ_STATUS`` as 1, and must mask it. In release 1.4 and earlier bit 5 of both registers reads 0 and ignores writes.
 
 ``STATUS.busy`` is 1 from the start of a pass until its last group has left the engine. ``STATUS.slots_valid`` is 1 while the slots of ages 1 to 5 are valid. The sticky bits of ``STATUS`` are cleared only by ``rst_n``, and ``IRQ_STATUS`` carries the same events in bits that the host clears.
 
@@ -492,7 +503,11 @@ Requests that meet
    * - next line's word against the pass of the line before
      - word ``w`` of the next line waits until segment ``w`` of the pass has left the lane inputs
    * - full detection queue
-     - the engine waits before starting a segment; no record is lost
+     - the engine waits before starting a segment; no record is lost. From release 1.5 a record offered to the full queue sets ``IRQ_STATUS`` bit 5
+   * - SPI write of 1 to ``IRQ_STATUS`` bit 5 while the engine waits on the full detection queue (from release 1.5)
+     - the bit stays set, because the event is present in the cycle that the write lands
+   * - ``CTRL`` write of the detection reset while the engine waits on the full detection queue (from release 1.5)
+     - the bit keeps its value, and no edge after the write's sets it while the reset lasts
    * - full ingest queue at a window line's start
      - the line is dropped whole and counted
    * - short line
