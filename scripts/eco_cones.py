@@ -105,6 +105,29 @@ class Netlist:
         self.functions = functions
         self.values = {}
 
+    def output_net(self, name):
+        if name not in self.cells:
+            sys.exit(f"{name} is not in the netlist")
+        master, pins = self.cells[name]
+        nets = [net for pin, net in pins.items() if pin in self.outputs[master]]
+        if len(nets) != 1:
+            sys.exit(f"{name} has {len(nets)} connected outputs")
+        return nets[0]
+
+    def move_loads(self, source, target):
+        """Connect every load of the source cell's output to the target cell's output."""
+        source_net = self.output_net(source)
+        target_net = self.output_net(target)
+        moved = 0
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if net == source_net and pin not in self.outputs[master]:
+                    pins[pin] = target_net
+                    moved += 1
+        if not moved:
+            sys.exit(f"{source} drives no load to move")
+        self.values = {}
+
     def is_leaf(self, master):
         return master not in self.functions
 
@@ -142,6 +165,98 @@ class Netlist:
         return result
 
 
+# spare kinds by function, and the gates that have none, each as the spare gates that give its function: a
+# source is an input pin of the gate or the output of an earlier spare gate (@index); the last gives the output
+SPARE_FORMS = {
+    "!(!A_N*B)": [("!(A)", {"A": "A_N"}), ("!(A*B)", {"A": "@0", "B": "B"})],
+    "!(!A_N*B*C)": [("!(A)", {"A": "A_N"}), ("!(A*B*C)", {"A": "@0", "B": "B", "C": "C"})],
+    "!(A+!B_N)": [("!(A)", {"A": "B_N"}), ("!(A+B)", {"A": "A", "B": "@0"})],
+    "!((A1*A2)+(B1*B2)+C1)": [("!((A1*A2)+(B1*B2))", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}),
+                             ("!(A)", {"A": "@0"}), ("!(A+B)", {"A": "@1", "B": "C1"})],
+    "!(A+B+C)": [("!(A+B)", {"A": "A", "B": "B"}), ("!(A)", {"A": "@0"}), ("!(A+B)", {"A": "@1", "B": "C"})],
+    "!(A+B+C+D)": [("!(A+B)", {"A": "A", "B": "B"}), ("!(A+B)", {"A": "C", "B": "D"}),
+                   ("!(A*B)", {"A": "@0", "B": "@1"}), ("!(A)", {"A": "@2"})],
+    "((A1*A2)+B1)": [("!((A1*A2)+B1)", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("!(A)", {"A": "@0"})],
+    "(A*B)": [("!(A*B)", {"A": "A", "B": "B"}), ("!(A)", {"A": "@0"})],
+    "(A*B*C)": [("!(A*B*C)", {"A": "A", "B": "B", "C": "C"}), ("!(A)", {"A": "@0"})],
+    "(A*B*C*D)": [("!(A*B*C*D)", {"A": "A", "B": "B", "C": "C", "D": "D"}), ("!(A)", {"A": "@0"})],
+    "(A+B)": [("!(A+B)", {"A": "A", "B": "B"}), ("!(A)", {"A": "@0"})],
+    "(A+B+C)": [("!(A+B)", {"A": "A", "B": "B"}), ("!(A)", {"A": "@0"}), ("!(A+B)", {"A": "@1", "B": "C"}),
+                ("!(A)", {"A": "@2"})],
+    "(A^B)": [("!(A*B)", {"A": "A", "B": "B"}), ("!(A*B)", {"A": "A", "B": "@0"}), ("!(A*B)", {"A": "B", "B": "@0"}),
+              ("!(A*B)", {"A": "@1", "B": "@2"})],
+    "!(A^B)": [("!(A*B)", {"A": "A", "B": "B"}), ("!(A*B)", {"A": "A", "B": "@0"}), ("!(A*B)", {"A": "B", "B": "@0"}),
+               ("!(A*B)", {"A": "@1", "B": "@2"}), ("!(A)", {"A": "@3"})],
+}
+
+
+def function_texts(liberty):
+    """Each combinational cell's output pin and function as Liberty writes it."""
+    texts = {}
+    cell = None
+    pin = None
+    for line in open(liberty):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell = match.group(1)
+            continue
+        match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and cell and pin and not re.search(r"IQ|int_", match.group(1)):
+            texts[cell] = (pin, match.group(1))
+    return texts
+
+
+def map_to_spares(gates, spares, texts, functions):
+    """The copied gates as spare kinds only, each form checked against the gate's function on every input."""
+    kinds = {}
+    for master in spares:
+        if master in texts:
+            kinds.setdefault(texts[master][1], master)
+    mapped = {}
+    for name, (eco_name, master, connections, unit) in gates.items():
+        output_pin, text = texts[master]
+        output = connections[output_pin]
+        inputs = {pin: reference for pin, reference in connections.items() if pin != output_pin}
+        if text in kinds:
+            kind = kinds[text]
+            mapped[name] = [[eco_name, kind, {texts[kind][0]: output, **inputs}, unit]]
+            continue
+        if text not in SPARE_FORMS or any(form not in kinds for form, _ in SPARE_FORMS[text]):
+            sys.exit(f"{name}: no spare form for {master} ({text})")
+        form = SPARE_FORMS[text]
+        parts = []
+        for index, (part_text, sources) in enumerate(form):
+            kind = kinds[part_text]
+            part_name = eco_name if index == len(form) - 1 else f"{eco_name}_{index}"
+            part_output = output if index == len(form) - 1 else ["output", f"{part_name}_{texts[kind][0]}"]
+            part = {texts[kind][0]: part_output}
+            for pin, source in sources.items():
+                if source.startswith("@"):
+                    part[pin] = ["net", parts[int(source[1:])][2][texts[parts[int(source[1:])][1]][0]][1]]
+                else:
+                    part[pin] = inputs[source]
+            parts.append([part_name, kind, part, unit])
+        # the form against the gate, on every input value
+        pins = sorted(inputs)
+        for values in range(1 << len(pins)):
+            given = {pin: values >> index & 1 for index, pin in enumerate(pins)}
+            results = []
+            for part_text, sources in form:
+                kind = kinds[part_text]
+                env = {"MASK": 1}
+                for pin, source in sources.items():
+                    env[pin] = results[int(source[1:])] if source.startswith("@") else given[source]
+                results.append(eval(functions[kind][texts[kind][0]], {}, env) & 1)
+            if results[-1] != eval(functions[master][output_pin], {}, {"MASK": 1, **given}) & 1:
+                sys.exit(f"the spare form of {master} differs from it at {given}")
+        mapped[name] = parts
+    return mapped
+
+
 def database_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -154,6 +269,12 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="cells whose inputs the layout drives from structures added after synthesis")
+    parser.add_argument("--revision", nargs=2, metavar=("OLD", "NEW"),
+                        help="the revision value of the start layout and of the new netlist, as hexadecimal")
+    parser.add_argument("--revision-cells", default="u_core.u_regs.u_revision.g_bit[{bit}].u_{level}",
+                        help="name of a revision bit's tie cell, with {bit} and {level} (high or low)")
+    parser.add_argument("--spares", nargs="*", default=[],
+                        help="the kinds of the spare cells, onto which every copied gate is mapped")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -161,6 +282,18 @@ def main():
     functions = cell_functions(args.liberty)
     old = Netlist(args.start, outputs, functions)
     new = Netlist(args.new, outputs, functions)
+
+    # a revision bit that changes takes the loads of its other tie cell in the start layout, as the ECO rewires it
+    tie_moves = []
+    if args.revision:
+        old_value, new_value = (int(value, 16) for value in args.revision)
+        for bit in range(8):
+            if (old_value >> bit & 1) == (new_value >> bit & 1):
+                continue
+            levels = ("high", "low") if new_value >> bit & 1 else ("low", "high")
+            source, target = (args.revision_cells.format(bit=bit, level=level) for level in reversed(levels))
+            old.move_loads(source, target)
+            tie_moves.append((source, target))
 
     # nets are compared by their response to the same random values on registers, macros, pads and ports, since
     # synthesis restructures logic that did not change and the layout's repairs restructure it again. The
@@ -240,6 +373,13 @@ def main():
                 connections[pin] = ["siblings", [database_name(other) for other in siblings]]
         new_leaves.append((database_name(name), master, connections, unit(name)))
 
+    copied = len(gates)
+    if args.spares:
+        mapped = map_to_spares(gates, args.spares, function_texts(args.liberty), functions)
+        gate_list = [part for parts in mapped.values() for part in parts]
+    else:
+        gate_list = list(gates.values())
+
     def tcl(items):
         return "{" + " ".join(tcl(item) if isinstance(item, (list, tuple)) else "{" + str(item) + "}"
                               for item in items) + "}"
@@ -247,20 +387,23 @@ def main():
     with open(args.output, "w") as out:
         out.write("# generated by scripts/eco_cones.py from the start layout's netlist and the new synthesized netlist\n")
         out.write(f"# {len(changed)} register inputs changed, {len(added_leaves)} registers added, "
-                  f"{len(gates)} gates in their cones\n")
+                  f"{copied} gates in their cones, {len(gate_list)} cells placed\n")
         out.write("set eco_roots " + tcl([[n, p, r] for n, p, r in roots]) + "\n")
         out.write("set eco_registers " + tcl([[n, m, [[p, c] for p, c in sorted(conn.items())], u]
                                               for n, m, conn, u in new_leaves]) + "\n")
         out.write("set eco_gates " + tcl([[g[0], g[1], [[p, c] for p, c in sorted(g[2].items())], g[3]]
-                                          for g in gates.values()]) + "\n")
+                                          for g in gate_list]) + "\n")
+        out.write("set eco_tie_moves " + tcl([[database_name(a), database_name(b)] for a, b in tie_moves]) + "\n")
     print(f"register inputs changed: {len(changed)}")
     for name, pin, reference_ in roots:
         print(f"  {name} {pin} {reference_}")
     print(f"registers added: {len(added_leaves)}")
     for name, master, connections, hierarchy in new_leaves:
         print(f"  {name} {master} in {hierarchy} {connections}")
-    print(f"gates in the cones: {len(gates)}")
-    for gate in gates.values():
+    for source, target in tie_moves:
+        print(f"loads of {source} move to {target}")
+    print(f"gates in the cones: {copied}, cells placed: {len(gate_list)}")
+    for gate in gate_list:
         print(f"  {gate[0]} {gate[1]} in {gate[3]} {gate[2]}")
 
 
