@@ -351,17 +351,17 @@ $(EQUIV)/equiv.ok: $(EQUIV)/inputs.sha256
 	touch $@
 
 
-# the functional ECO stage, kept for the next change to a released layout. Release 1.2 was made with it (the
-# patches in eco/release-1.2, since folded into the sources). A new change goes into eco/next/ as patches on the
-# tree; make applies them to a copy, synthesizes the copy with the same script and settings, and copies its
-# changed registers' cones into the final database. Sign-off reads a design's files from the project's root, so
-# the copy's design.json names them under the copy. make and CI do not run these targets while eco/next/ holds
-# no patch.
+# a change to a released layout: the patches in ECO_PATCH_DIR go onto a copy of rtl/, tb/ and model/, which
+# synthesis takes with the same script and settings, and the changed registers' cones go into the final database
+# of the release underneath. Release 1.2 was a functional ECO on release 1.1 (eco/release-1.2, since folded into
+# the sources); release 1.5 is a change in metal and via layers alone on release 1.4 (eco/release-1.5), which
+# make signoff builds and signs off after release 1.4. Sign-off reads a design's files from the project's root, so
+# the copy's design.json names them under the copy.
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
 ECO_PNR := $(ECO)/pnr
-ECO_PATCH_DIR ?= eco/next
+ECO_PATCH_DIR ?= eco/release-1.5
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_CONFIG := signoff/neath_vfb_eco.toml
@@ -401,23 +401,32 @@ $(ECO_SYNTH)/$(TOP).v: $(ECO_SYNTH)/inputs.sha256
 
 # the registers whose next state differs between the start's netlist and the new one, and their cones; the scan
 # outputs are tied low in the RTL and driven by the chains in the layout
-$(ECO_PNR)/cones.tcl: $(ECO_START).v $(ECO_SYNTH)/$(TOP).v scripts/eco_cones.py
+# a change in metal alone (ECO_KIND metal, from release 1.5) maps the cones onto the spare cells' kinds and moves
+# the revision bits that change to their other tie cell; a functional ECO (release 1.2) places new cells in fill
+ECO_KIND ?= metal
+ECO_REVISION = $$(sed -n "s/.*\.VALUE (8'h\([0-9A-Fa-f]*\)).*/\1/p" $(1))
+SPARE_REGISTER := $(shell sed -n 's/^set spare_register //p' flow/settings.tcl)
+SPARE_KINDS := $(shell sed -n '/^set spare_mix {/,/^}/s/^ *\(sg13g2_[a-z0-9_]*\) [0-9]*$$/\1/p' flow/settings.tcl)
+ECO_CONE_OPTIONS_metal = --revision $(call ECO_REVISION,rtl/vfb_regs.sv) $(call ECO_REVISION,$(ECO_SRC)/rtl/vfb_regs.sv) \
+    --spares $(filter-out $(SPARE_REGISTER),$(SPARE_KINDS))
+
+$(ECO_PNR)/cones.tcl: $(ECO_START).v $(ECO_SYNTH)/$(TOP).v scripts/eco_cones.py flow/settings.tcl
 	@mkdir -p $(@D)
 	$(call run,$(PYTHON) scripts/eco_cones.py --start $(ECO_START).v --new $(ECO_SYNTH)/$(TOP).v \
 	    --lef $(filter-out %_tech.lef,$(GDS_LEF)) --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    --inserted 'u_pad_scan_out_*' --output $@,$(ECO_PNR)/cones.log)
+	    --inserted 'u_pad_scan_out_*' $(ECO_CONE_OPTIONS_$(ECO_KIND)) --output $@,$(ECO_PNR)/cones.log)
 
 eco-layout: $(ECO_PNR)/7_eco.odb
 
 $(ECO_PNR)/7_eco.sha256: $(ECO_START).odb $(ECO_PNR)/cones.tcl $(BASE_PNR)/scan_chains_cts.txt $(MODE_SDC) \
-        flow/eco_functional.tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
-	$(call stamp,$(THREADS))
+        flow/eco_$(ECO_KIND).tcl $(FLOW_COMMON) $(SRAM_TREE_LIBERTY) FORCE
+	$(call stamp,$(THREADS) $(ECO_KIND))
 
 $(ECO_PNR)/7_eco.odb: $(ECO_PNR)/7_eco.sha256
 	$(call run,DATABASE=$(ECO_START).odb CONES=$(ECO_PNR)/cones.tcl MODE_SDC="$(MODE_SDC)" \
 	    SRAM_LIBERTY_DIR=$(SRAM_TREE_LIBERTY_DIR) SCAN_CHAINS_START=$(BASE_PNR)/scan_chains_cts.txt \
 	    SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt REPORTS=$(ECO_PNR)/reports RESULT=$@ \
-	    $(LAYOUT) flow/eco_functional.tcl,$(ECO_PNR)/7_eco.log)
+	    $(LAYOUT) flow/eco_$(ECO_KIND).tcl,$(ECO_PNR)/7_eco.log)
 
 # the final database, DEF, netlist and GDS of the ECO through the same rules as the chip's
 eco-final: $(ECO_PNR)/7_eco.odb
@@ -431,7 +440,7 @@ $(ECO_PNR)/eco_paths.txt: $(ECO_PNR)/6_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAS
         $(FLOW_COMMON)
 	@rm -f $(ECO_PNR)/eco_paths_paths.rpt
 	$(call run,DATABASE=$< MODE_SDC="$(MODE_SDC)" SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
-	    CHANGES=$(ECO_PNR)/reports/eco_functional_changes.txt RESULT=$@ $(LAYOUT) flow/report_eco_paths.tcl,$(ECO_PNR)/eco_paths.log)
+	    CHANGES=$(ECO_PNR)/reports/eco_$(ECO_KIND)_changes.txt RESULT=$@ $(LAYOUT) flow/report_eco_paths.tcl,$(ECO_PNR)/eco_paths.log)
 
 # the changed area with the ECO's cells marked, which needs the viewer's own session to mark them
 eco-picture: $(ECO_PNR)/eco_area.png
@@ -455,8 +464,48 @@ eco-signoff: final eco-final
 	$(MAKE) checks $(ECO_CHECKS)
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) dc-current CHECKS=$(ECO)/checks IR_DIR=$(ECO_SIGNOFF_OUT)/ir || status=1; \
-	    $(MAKE) $(ECO_REPORTS) board-timing bank-paths hold-cells power-breakdown || status=1; \
+	    $(MAKE) $(ECO_REPORTS) board-timing bank-paths hold-cells power-breakdown eco-paths || status=1; \
 	    exit $$status
+
+# the targets of a change in metal alone that sign-off has no figure for: REVISION on its cells, the kept reset
+# trees' recovery with no cell of repair, the reset noise bound on every set and reset net, and the chip GDS
+# against release 1.4's, layer by layer
+ECO_REVISION_VALUE = 0x$$(sed -n "s/.*\.VALUE (8'h\([0-9A-Fa-f]*\)).*/\1/p" $(ECO_SRC)/rtl/vfb_regs.sv)
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+.PHONY: eco-release-targets eco-xor base-identity
+
+# the spares left free after the change, each kind within the reach of the next cluster out
+SPARE_REACH_AFTER := 400
+
+$(ECO_PNR)/reports/eco_$(ECO_KIND)_changes.txt: $(ECO_PNR)/7_eco.odb ;
+
+$(ECO_PNR)/spare_cells_after.txt: $(BASE_PNR)/reports/spare_cells.txt $(ECO_PNR)/6_final.def \
+        $(ECO_PNR)/reports/eco_$(ECO_KIND)_changes.txt scripts/check_spares.py
+	$(PYTHON) scripts/check_spares.py --used $(ECO_PNR)/reports/eco_$(ECO_KIND)_changes.txt $< $(ECO_PNR)/6_final.def \
+	    $(SPARE_REACH_AFTER) $@ $(filter-out %_tech.lef,$(GDS_LEF))
+
+eco-release-targets: eco-xor $(ECO_PNR)/spare_cells_after.txt
+	$(MAKE) $(ECO_REPORTS) REVISION_VALUE=$(ECO_REVISION_VALUE) $(ECO_PNR)/revision_cells.txt \
+	    $(ECO_PNR)/detection_reset.txt $(ECO_PNR)/core_reset.txt $(ECO_PNR)/pin_reset.txt $(ECO_PNR)/reset_noise.txt
+	$(PYTHON) scripts/check_targets.py --clock-buffers $(BASE_PNR)/reports/cts_clock_buffers.txt \
+	    --reset detection=$(ECO_PNR)/detection_reset.txt --reset core=$(ECO_PNR)/core_reset.txt \
+	    --reset rst_n=$(ECO_PNR)/pin_reset.txt --max-clock-buffers $(MAX_CLOCK_BUFFERS) --min-recovery-ns $(MIN_RESET_RECOVERY)
+
+eco-xor: $(ECO_PNR)/gds_xor.txt
+
+$(ECO_PNR)/gds_xor.txt: $(BASE_PNR)/6_final.gds $(ECO_PNR)/6_final.gds scripts/gds_xor.py
+	$(PYTHON_EXE) scripts/gds_xor.py --before $(BASE_PNR)/6_final.gds --after $(ECO_PNR)/6_final.gds --top $(TOP) \
+	    --layers $(KIT_LAYERS) --allow $(METAL_LAYERS) --threads $(THREADS) --output $@.new
+	mv $@.new $@
+
+# release 1.4 as released: its DEF and GDS, byte for byte
+RELEASE_1_4_SHA256 := 93b804b0466b15dfa0e2cd19f144b0092597d14c03ce300ff65d2b696531fec5 $(PNR)/6_final.def \
+    df7252ff0c6391a8c4044e770ef4bd08da52ae32cbe01c106ab8d054f55f4959 $(PNR)/6_final.gds
+
+base-identity: $(PNR)/6_final.def $(PNR)/6_final.gds
+	printf '%s  %s\n' $(RELEASE_1_4_SHA256) | sha256sum --check
 
 # the hand-off views of an ECO's layout, written from its final database and sign-off's extraction of it after
 # make signoff, and read back as those of 1.1
@@ -484,8 +533,9 @@ ci-early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
 
 # the whole sign-off of the chip (release 1.1, and release 1.3 on): the chip from synthesis to its final GDS, the
-# own simulations on the final netlist, the command's every check, the grid's current density from its drop analysis and the board timing on
-# its extraction. A failing run still gets the last two, and fails the target after them.
+# own simulations on the final netlist, the command's every check, the grid's current density from its drop
+# analysis, the board timing on its extraction and the release targets; then the same for release 1.5's change
+# in metal alone on that layout. A failing run still gets the rest, and fails the target after them.
 FINAL_NETLIST := $(PNR)/6_final.v
 .PHONY: signoff eco-views
 
@@ -497,6 +547,9 @@ signoff: final $(FINAL_NETLIST)
 	    $(MAKE) dc-current IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
 	    $(MAKE) board-timing bank-paths hold-cells power-breakdown || status=1; \
 	    $(MAKE) release-targets || status=1; \
+	    $(MAKE) base-identity || status=1; \
+	    $(MAKE) eco-signoff || status=1; \
+	    $(MAKE) eco-release-targets || status=1; \
 	    exit $$status
 
 # hand-off views of the final layout, each read back by a fresh session, which must also refuse a damaged copy

@@ -32,13 +32,14 @@ foreach mode $modes {
     set_propagated_clock [all_clocks]
 }
 
-# the pins of the cells that the ECO added and of the nets that it routed again, from its change report
+# the pins of the cells that the ECO added or took from the spares and of the nets that it routed again, from its
+# change report
 set pins {}
 set cells 0
 set nets 0
 set file [open $::env(CHANGES)]
 foreach line [split [read $file] \n] {
-    if {[regexp {^added (\S+) (\S+) } $line -> name master] && ![string match eco_fill_* $name]} {
+    if {[regexp {^(?:added|used) (\S+) (\S+) } $line -> name master] && ![string match eco_fill_* $name]} {
         lappend pins {*}[get_pins -of_objects [get_cells [string map {\\ {}} $name]]]
         incr cells
     } elseif {[regexp {^net (\S+)$} $line -> name]} {
@@ -48,11 +49,11 @@ foreach line [split [read $file] \n] {
 }
 close $file
 if {$cells == 0 || $nets == 0} {
-    error "no added cell or routed net in $::env(CHANGES)"
+    error "no added or used cell or routed net in $::env(CHANGES)"
 }
 
 set result [open $::env(RESULT) w]
-puts $result "paths through the $cells cells that the ECO added and the $nets nets that it routed again"
+puts $result "paths through the $cells cells that the ECO added or used and the $nets nets that it routed again"
 foreach mode $modes {
     foreach corner {slow fast} {
         set scene ${mode}_$corner
