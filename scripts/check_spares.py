@@ -73,10 +73,21 @@ def read_lef_sizes(paths):
 
 
 def main():
-    if len(sys.argv) < 6:
-        sys.exit("usage: check_spares.py SPARE_LIST DEF REACH_UM RESULT LEF...")
-    spare_list, def_path, reach, result = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
-    sizes, directions = read_lef_sizes(sys.argv[5:])
+    arguments = sys.argv[1:]
+    # after a change in metal alone: the spares that it took, from its change report, are judged only for place
+    # and size, and the reach is that of the spares left free
+    used = set()
+    if arguments[:1] == ["--used"]:
+        for line in open(arguments[1]):
+            if line.startswith("used "):
+                used.add(line.split()[1].replace("\\", ""))
+        if not used:
+            sys.exit(f"{arguments[1]}: no used spare cells")
+        arguments = arguments[2:]
+    if len(arguments) < 5:
+        sys.exit("usage: check_spares.py [--used CHANGES] SPARE_LIST DEF REACH_UM RESULT LEF...")
+    spare_list, def_path, reach, result = arguments[0], arguments[1], float(arguments[2]), arguments[3]
+    sizes, directions = read_lef_sizes(arguments[4:])
     units, components, nets = read_def(def_path)
 
     # the spares as placed before the design
@@ -89,6 +100,8 @@ def main():
         placed[name] = (master, int(x), int(y), orient, cluster)
     if not placed:
         sys.exit(f"{spare_list}: no spare cells")
+    if used - set(placed):
+        sys.exit(f"used cells that are not spares: {sorted(used - set(placed))[:5]}")
 
     failures = []
     for name, (master, x, y, orient, cluster) in placed.items():
@@ -112,6 +125,8 @@ def main():
                 pins_of.setdefault(component, []).append((pin, net))
     for name, (master, x, y, orient, cluster) in placed.items():
         tie = master.startswith("sg13g2_tie")
+        if name in used:
+            continue
         for pin, net in pins_of.get(name, []):
             direction = directions.get((master, pin))
             members = nets[net]
@@ -121,7 +136,8 @@ def main():
                     failures.append(f"{name}/{pin} drives {len(others)} pins")
             elif direction == "INPUT":
                 drivers = [component for component, _ in members
-                           if component in placed and placed[component][0].startswith("sg13g2_tie")]
+                           if component in placed and placed[component][0].startswith("sg13g2_tie")
+                           and (component, pin) != (name, pin)]
                 if len(drivers) != 1 or placed[drivers[0]][4] != cluster:
                     failures.append(f"{name}/{pin} is not on a tie cell of its own cluster (net {net})")
                 outsiders = [component for component, _ in members if component not in placed]
@@ -138,7 +154,7 @@ def main():
     kinds = sorted({master for master, *_ in placed.values() if not master.startswith("sg13g2_tie")})
     positions = {kind: [] for kind in kinds}
     for name, (master, x, y, orient, cluster) in placed.items():
-        if master in positions:
+        if master in positions and name not in used:
             width, height = sizes[master]
             positions[master].append((x / units + width / 2, y / units + height / 2))
     logic = []
@@ -184,6 +200,9 @@ def main():
     ties = sum(1 for master, *_ in placed.values() if master.startswith("sg13g2_tie"))
     lines = [f"spare cells {len(placed) - ties} and spare tie cells {ties} in "
              f"{len({cluster for *_, cluster in placed.values()})} clusters, {len(logic)} logic cells judged"]
+    if used:
+        lines.append(f"spare cells taken into use and judged for place and size alone: {len(used)}, in clusters "
+                     f"{' '.join(sorted({placed[name][4] for name in used}, key=int))}; reach over the free spares")
     lines += report
     lines += [f"FAIL {failure}" for failure in failures[:50]]
     lines.append("spare cells: " + ("FAIL" if failures else "PASS"))
