@@ -429,7 +429,7 @@ Only ``rst_n`` and a write of 1 clear the bit. The detection reset leaves it as 
 
 A host clears bit 4 before it reads ``RECORDS``. A record counted after the clear lands sets the bit again, so no record is left without an interrupt. The bit merges records while it is set, so ``RECORDS`` and not the number of interrupts gives the count. A host writes 0 to unused bits. Software written for release 1.1 that writes 1 to bit 4 of ``IRQ_ENABLE`` gets ``irq`` from every record on release 1.2, so it must leave that bit at 0. In release 1.1 bit 4 of both registers reads 0 and ignores writes.
 
-From release 1.5, ``IRQ_STATUS.queue_full`` (bit 5) tells the host that the detection queue holds up the engine, before lines are lost. The reduction offers each record to the queue, and the queue takes it unless it already holds 8 records or the detection reset is 1. The bit is set at every rising edge of ``clk`` that ends a cycle in which the reduction offers a record, the queue holds 8 records and ``CTRL`` bit 3 is 0. The engine then waits, and the ingest drops lines once its own queue fills, which ``IRQ_STATUS.dropped`` reports later. The queue empties at one record every four ``clk`` cycles at most, so the bit can be set while the host takes every beat, whenever passes send records faster than that. ``IRQ_ENABLE`` bit 5 passes the bit to ``irq`` like the other bits, so ``irq`` rises one ``clk`` cycle after the edge that sets the bit.
+From release 1.5, ``IRQ_STATUS.queue_full`` (bit 5) tells the host that the detection queue holds up the engine, before lines are lost. The reduction offers each record to the queue, and the queue takes it unless it already holds 8 records or the detection reset is 1. The bit is set at every rising edge of ``clk`` that ends a cycle in which the reduction offers a record, the queue holds 8 records and ``CTRL`` bit 3 is 0. The record that the port is sending stays in the queue until its second beat is taken, so it counts among the 8. The engine then waits, and the ingest drops lines once its own queue fills, which ``IRQ_STATUS.dropped`` reports later. The queue empties at one record every four ``clk`` cycles at most, so the bit can be set while the host takes every beat, whenever passes send records faster than that. ``IRQ_ENABLE`` bit 5 passes the bit to ``irq`` like the other bits, so ``irq`` rises one ``clk`` cycle after the edge that sets the bit.
 
 The reduction keeps offering its record while the queue stays full, so the bit is set again at every edge of the wait. A write of 1 to bit 5 clears it only at an edge that ends a cycle without the event, and a write that lands during the wait leaves the bit set. A host therefore takes beats until the engine runs again, and then clears the bit.
 
