@@ -1,7 +1,7 @@
 NEATH-VFB design review
 =======================
 
-The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements. Rows M1 to M12, E1 to E6, G1 to G3 and P1 to P10 come from the later changes below.
+The plan was reviewed against the requirements twice before design work. Each finding below comes with the case that fails, and NEATH-VFB design carries its fix. Rows R1 to R10 are from the first review, and S1 to S6 are the six cases of the second review. Rows D1 to D7 come from reading NEATH-VFB design and NEATH-VFB interface against the requirements. Rows M1 to M12, E1 to E6, G1 to G3, P1 to P10 and Q1 to Q4 come from the later changes below.
 
 A row is closed when the test or run in its last column passes on the present design. Testbench runs are named as in ``tb/README.rst``, the project's own checks by their make target, and flow runs by their run record in ``runs/``. All eleven testbench runs pass. Every row of the first table is closed. R2 and S4 rest on sign-off's slack check of the routed chip, whose other layout checks still have open items (``signoff/pending``).
 
@@ -420,4 +420,46 @@ The cases that gave no fault were the reach to a failing net (every spare kind w
      - low
      - ``scripts/check_revision.py`` in ``make release-targets`` requires the 16 cells fixed, each pair side by side in one row, each bit's net on the cell that the RTL's value selects with a load, and the other cell's output open.
      - The check passes on the release layout and fails when asked for ``0x15`` ("bit 0: u_high drives nothing") (run signoff-1.4).
+     - closed
+
+Queue full interrupt in metal (release 1.5)
+-------------------------------------------
+
+Release 1.5 changes the metal and via layers of release 1.4's final layout alone. It adds ``IRQ_STATUS`` bit 5 (queue full) and ``IRQ_ENABLE`` bit 5, passed to ``irq``, and reads ``REVISION`` as ``0x0115`` by moving bit 0 from its low to its high tie cell (NEATH-VFB interface, sections Registers and Requests that meet, and NEATH-VFB design, sections Spare cells, Revision cells, Reset trees and Crosstalk on reset nets). The change was worked through by a reviewer who wrote none of it, after the RTL patch and while the first version of the layout stage was written, on the RTL patch, the interface text and release 1.4's final database with sign-off's extraction. Every row was fixed in the stage or the bench before the release run. Slacks of existing paths are taken from that extraction. The new cells were then wired in the database in memory, from cluster 81 by the registers unit and cluster 94 by the detection queue, and timed with placement estimates for every net before and after. Those estimates read the worst path from the queue's pointers at +2.014 ns against +1.805 ns on the extraction, so the changes they give are quoted rather than their slacks alone. Rows Q1 to Q4 are the faults shown.
+
+The cases that gave no fault were these. The clusters nearest the registers unit are 81 (145.5 um from ``irq_status[4]``, 154.0 um from ``irq_enable[4]``, 155.4 um from ``spi_read_data[5]`` and 255.8 um from ``irq``), 73 (19.7 um from the last gate of bit 5's read multiplexer), 88 (61.4 um from ``irq``) and 80. The reviewer's count found every cell that the change needs by the registers in one cluster, but the cells as the stage maps them need two ``nand4`` and three inverters, which no single cluster holds (run record eco-1.5). From cluster 81 the queue's state lies 1,057 to 1,070 um away at the write pointer, 1,149 to 1,182 um at the read pointer, 1,105 um at the gate that forms ``record_ready`` and 1,432 um at ``record_valid``, while ``detection_reset`` is 201 um away. Cluster 94 lies 127 um from ``write_pointer[3]`` and 953 um from cluster 81. On the extraction the existing paths hold +3.244 ns of setup into ``irq_status[4]``, +6.356 ns into ``irq`` and +1.668 ns into ``spi_read_data[4]`` at the slow corner, and +0.290, +0.313 and +0.184 ns of hold at the fast corner. The worst path from the pointers, ``read_pointer[2]`` to ``u_reduce.record[19]``, has +1.805 ns, because the read pointer is clocked from ``clk_det`` 4.878 ns after its edge. With the event formed beside the queue (row Q2) the path from the pointers to the new status register has +3.424 ns at the slow corner, and the new registers' hold is at least +0.245 ns at the fast corner, with +0.161 ns into ``spi_read_data[5]`` and +0.389 ns into ``irq``. The RTL patch gives the outcomes that the interface states for an event and a clearing write in one cycle (the bit stays set), for the first cycle after ``rst_n`` (the bit is 0 and ``record_valid`` is 0) and for each reset of ``CTRL``. The detection reset masks the event from the first edge after its write lands, and the engine reset can set the bit once more at that edge, since ``record_valid`` is a register that its clear empties there. The new status register can take the ungated leaf ``clknet_leaf_152__1437_`` (5 loads, 112 um), the enable register the configuration gate's leaf of ``irq_enable[4]`` (4 loads, 140 um), and each a core reset leaf of its own with 7 reset pins within 52 to 76 um, which then drives 8, the library's limit. The added load raises that clock leaf's slew at its loads from at most 0.068 to at most 0.087 ns and its arrival at ``irq_status[4]`` by 0.013 ns at the slow corner, and the reset leaf's slew from 0.061 to 0.069 ns. Scan enable leaves with free loads lie 52 to 110 um from cluster 81. The four chains hold 2,608, 2,608, 2,608 and 2,607 registers, so any chain keeps them within 0.1% of each other. Within 10 um of cluster 81 the only reset nets are its own tie nets. Within 10 um of the registers unit lie 32 reset nets, the kept nets among them over 300 um being ``_1488__tree_2_776_out`` (1,054 um), ``_1488__tree_1_764_out`` (842 um) and the ``rst_n`` trunk ``_1448__tree_root_trunk_2_out`` (1,071 um). Along the route from cluster 94 to cluster 81 run ``_1488__tree_2_781_out`` (1,125 um), ``_1448__tree_root_trunk_1_out`` (413 um) and ``_1448__tree_0_5_out`` (1,823 um) as well. Every one of them carries ``reset_tree_spacing`` and has a coupled dip estimate of 0.000 in release 1.4. The leaves that the new registers join (``_1488__tree_0_655_out``, 88.5 um and 0.010, and ``_1488__tree_0_654_out``, 211 um and 0.025) are below 300 um and take no spacing rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 26 6
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - state
+   * - Q1
+     - The change carries an RTL patch alone. The reference model still gives ``REVISION`` as ``0x0114`` and holds ``IRQ_STATUS`` and ``IRQ_ENABLE`` in 5 bits, and the testbench requires ``0x0114`` wherever the registers are read. On the patched RTL, ``registers`` reads back ``IRQ_ENABLE`` and ``REVISION`` against that model, and no run fills the queue with the interrupt enabled, so no case of Requests that meet for bit 5 is tested.
+     - high
+     - Patches for the model and the testbench join the RTL patch. The model gives ``0x0115`` and six bits with the queue full event, and a run holds ``det_ready`` low to fill the queue and checks bit 5 and ``irq``, a clearing write during the wait, the detection and engine resets during the wait, and ``REVISION`` in the first frame after each reset.
+     - Sign-off's bench check on the patched copy, and faulty copies in which a write during the wait clears bit 5 or the detection reset lets it be set, which must each fail. The model and bench patches of release 1.5 pass 17 of 17 on the patched RTL, and each of 16 faulty copies fails a run (``tb/README.rst`` in the patched copy). Sign-off's bench and gate-level checks on the ECO's netlist: run signoff-1.5.
+     - closed
+   * - Q2
+     - The new logic's cone reaches the queue's existing nets, ``record_ready`` (``u_det_out._0573_``, an ``and2_1``) and ``record_valid`` (the register's own ``Q``), and a gate in cluster 81 taps them 1.1 and 1.4 mm away. In the trial this cut the worst pointer path by 1.153 ns (+2.014 to +0.861 ns in the estimate, about +0.65 ns on the extraction), the path from ``record_valid`` by 1.087 ns and from ``detection_reset`` by 1.410 ns, and put ``record_valid`` at a slew of 1.66 ns and the tapping gate's input at 1.80 ns, over the 1.5 ns limit.
+     - high
+     - The event is formed beside the queue and sent on one buffered wire. In cluster 94 an ``inv_1`` and a ``nand3_1`` take ``record_ready``, ``record_valid`` and the inverted detection reset already there, and the cluster's ``buf_4`` drives the 953 um to cluster 81. The stage takes a net that lies farther than a cluster's reach from the gate only through a spare buffer beside its driver. The trial then cost the pointer path 0.207 ns and gave no slew fault.
+     - Sign-off's slack and electrical checks on the release layout, with the pointer path to ``u_reduce.record[19]`` reported before and after the change. The stage takes two clusters at most, so the event was not given a cluster of its own: it formed it in cluster 80, whose two gates stand 170 and 780 um from the nearest cells on the nets that they tap. On the layout no pin but the bond pads of the tool rows is over its slew limit, and setup in func at the slow corner is +0.908 ns against +0.936 ns in release 1.4 (run record eco-1.5, trial 3; run signoff-1.5).
+     - closed
+   * - Q3
+     - ``make eco-signoff`` runs the board timing sheet, bank paths, hold cells and power breakdown but not ``make release-targets``, so nothing judges the kept reset trees, the reset noise with the new wires beside them, the revision cells or the spares on the release layout. Run as it is, the revision check would take ``0x14`` from the unpatched RTL, and the spare check would fail every spare taken into use. After the change 68 to 98 logic cells lie beyond 200 um of a free spare of each of the seven kinds whose last spare in cluster 81 or 94 it takes, against none before.
+     - medium
+     - The release layout gets the release targets: the three kept trees, the reset noise on its own slow extraction, the revision check against the patched RTL's value, and a spare check that exempts the cells that the change rewires and prints the reach over free spares. The reach then rests on the next cluster within 2 x 158.5 um, as the plan allows.
+     - ``make eco-release-targets``, which ``make signoff`` runs after ``make eco-signoff``: the revision check at the patched RTL's value, the three kept trees' recovery, the reset noise bound on the ECO's extraction, the spare check with the used spares taken from the change report and the reach over the free spares at 400 um (2 x 200 um), and the layer-by-layer XOR. Without the used spares the spare check fails on them, and the XOR fails with Metal5 left out of its layers (run record eco-1.5). Run signoff-1.5.
+     - closed
+   * - Q4
+     - Each new register joins the shortest chain after its nearest register, as in release 1.2's stage. With chain 3 shortest by one, the first register goes after a grid table register 438 um from cluster 81 and the second, with all four chains then equal, to chain 0 after one 678 um away. Chain 2 has ``records[10]`` 52 um away. In metal alone that gives each register scan wires of 0.44 to 0.69 mm to and from its neighbours, routed past the kept reset nets, for no gain in balance.
+     - low
+     - A new register joins the chain of its nearest register of the same clock and edge while the chains stay within 10%. After ``records[10]`` the trial gave +0.228 ns of hold at the new register's ``SCD`` and +0.130 ns at ``records[12]`` at the fast corner in mode ``shift``.
+     - The scan chain test and the scan shift simulation on the release netlist, and sign-off's hold check in mode ``shift``. The nearest register alone gave -0.103 ns of hold at the fast corner into a grid table register (run record eco-1.5, trial 2), so the stage takes the nearest place at which the shift paths keep 0.10 ns. Both registers joined chain 2 beside the registers unit's registers (trial 3). Run signoff-1.5.
      - closed

@@ -583,12 +583,23 @@ Ties and keeping
 
 Every input of a spare cell is tied low to its cluster's own tie cells, at most 8 inputs on one, and every output is left open. A spare register's ``CLK``, ``D``, ``RESET_B``, ``SCD`` and ``SCE`` are tied low, so it is held in reset, holds 0, is on no clock tree and in no chain. The cells are placed and marked fixed before global placement, and the cells and tie nets are kept from design repair, tie cell sharing, resizing and removal. The spare registers are kept only after the clock tree is built, because the tree builder refuses kept registers. Spare cells are not in the synthesized netlist and do not count as synthesized cells. The placement check of the floorplan holds the design's own cells to the starting utilization of 52% within 2 points, since the core was sized from them at RTL freeze, and gives the spare cells' area apart. With them the rows hold 54.3%, 0.3 points over that band (NEATH-VFB design review, row P5).
 
-A metal-only change takes a spare by cutting its inputs from the tie net and wiring them on Metal1 to Metal5 and the vias between. A spare buffer or gate then drives its new load from its open output, and the tie cells left with fewer loads stay. A spare register takes its clock from the nearest leaf of its clock tree with a free load (through a spare inverter for the falling-edge registers of the detection output), its ``RESET_B`` from the nearest leaf of its reset tree, each of whose leaves keeps a load free (section Reset trees), or from the cluster's ``sg13g2_tiehi``, and its ``SCD`` and ``SCE`` from the chain it joins.
+Changes in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 was made this way on the final database of release 1.4 (``make eco-layout``, ``flow/eco_metal.tcl``), and a later change in metal alone follows the same steps.
+
+The patched RTL is synthesized with the same script and settings. ``scripts/eco_cones.py`` then gives every net of the new netlist and of release 1.4's final netlist its response to the same random values on the registers, macros, pads and ports. The revision bits that change first take the loads of their other tie cell in the old netlist, as the layout will be rewired, so that the ``REVISION`` read multiplexer is not copied. A register input whose response changes is a root. Its cone is copied back to the nets whose responses the layout already carries and to the new registers. Each copied gate is then written in the kinds of the spare mix. A gate of a kind in the mix is taken as it is, and any other by a fixed form in spare kinds, which the script checks against the gate's Liberty function on every input value. A ``nand2b`` or ``nor2b`` becomes an inverter and a ``nand2`` or ``nor2``, an ``a21o``, ``and`` or ``or`` gate the inverting gate and an inverter, an ``a221oi`` an ``a22oi``, an inverter and a ``nor2``, a ``nor3`` or ``nor4`` a tree of ``nor2`` and ``nand2`` gates, and an ``xor2`` or ``xnor2`` four ``nand2``. The script fails on a kind with no form. The mix has no ``nand2b`` or ``a21o`` because two cells of the mix cover each, and release 1.5 took them so.
+
+The stage gives each new cell a target, the mean of the layout's drivers of its inputs, of the registers that it feeds and, for a new register, of its unit's registers, relaxed over the new cells that it shares nets with. Among the 8 clusters nearest the targets' centre it takes the one cluster or the pair that holds every kind needed with the least distance in x plus y from the cells' targets to their clusters, each cell going to the nearer cluster with its kind free. Each cell then takes the free spare of its kind in its cluster nearest its target. A spare is free while its outputs are open and its inputs are on its cluster's tie nets.
+
+Each input of a spare taken is cut from its tie net and wired to the net that the cone names. Where several nets of the layout carry that signal, buffered copies among them, the input takes the one with room for a load whose nearest pin lies closest. A constant 0 stays on the input's tie cell and a constant 1 takes the cluster's ``sg13g2_tiehi``. The changed registers' inputs move to the new cones. The gates of the old cones stay in place with their outputs open, since removing a cell changes the base layers. A new register takes its clock from the nearest leaf with a free load among the leaves of the registers that share its clock in the new netlist, a gated leaf for a register behind a clock gate, and its ``RESET_B`` in the same way from its reset's kept tree. Each leaf so joined then drives 8 loads, the library's limit (section Reset trees). The register joins the chain of its nearest register of the same clock and edge while the chains stay within a tenth of each other. It takes the first place, in order of distance, at which the shift paths into it and on to its successor keep 0.10 ns of hold at the fast corner on placement estimates. A place whose successor is clocked more than 0.10 ns after the new register is passed over untried. The revision bits that change move to their other tie cell (section Revision cells).
+
+The stage fails if a cell was added, removed, moved, resized or turned. It destroys the wires of every net whose pins changed, but for the revision nets, and routes those nets again with incremental global and detailed routing. It reports the paths through the spares and the rerouted nets on the router's extraction. The final database, DEF and GDS then follow the chip's own rules. The seal ring is unchanged. The Activ and GatPoly fill depends only on the cells and the die, so it is the same. The metal fill is cut again to the gaps between the wires, so it changes only beside the wires that moved, and the kit's TopMetal fill over the unchanged top layers is the same. ``make eco-xor`` compares the two chip GDS files layer by layer (``scripts/gds_xor.py``) and fails if a layer other than Metal1 to Metal5 and Via1 to Via4, with their fill, differs.
 
 Revision cells
 ~~~~~~~~~~~~~~
 
-Bits 7 to 0 of ``REVISION`` (NEATH-VFB interface, section Registers) come from ``vfb_revision``, which has for every bit a ``sg13g2_tiehi`` (``u_high``) and a ``sg13g2_tielo`` (``u_low``), and connects the bit to the one that its value selects. The unused cell stays, with its output open. The 16 cells, ``u_core.u_regs.u_revision.g_bit[0..7].u_high`` and ``u_low``, stand in two rows of four pairs at the middle of the registers unit's region, each bit's two cells side by side, and are kept from repair like the spare cells. A later revision flips a bit by moving its net from the output pin of one cell of the pair to that of the other, in Metal1 and Via1 beside the two cells, with no change to the base layers. Release 1.4 reads ``0x0114``.
+Bits 7 to 0 of ``REVISION`` (NEATH-VFB interface, section Registers) come from ``vfb_revision``, which has for every bit a ``sg13g2_tiehi`` (``u_high``) and a ``sg13g2_tielo`` (``u_low``), and connects the bit to the one that its value selects. The unused cell stays, with its output open. The 16 cells, ``u_core.u_regs.u_revision.g_bit[0..7].u_high`` and ``u_low``, stand in two rows of four pairs at the middle of the registers unit's region, each bit's two cells side by side, and are kept from repair like the spare cells. A later revision flips a bit by moving its net, with its wire, from the output pin of one cell of the pair to that of the other, and the router mends only the wire's end beside the two cells, with no change to the base layers. Release 1.4 reads ``0x0114``. Release 1.5 moved bit 0 to its high cell and reads ``0x0115``. The route of release 1.4 reached the low cell's pin through a Via1 from Metal2 straight above it, so the move took a Metal2 jog of 1.92 um and a Via1 onto the high cell's pin, and no Metal1. The plan had expected Metal1 and Via1 alone, which a wire that lands from above the cell does not allow.
 
 Power grid
 ----------
