@@ -445,8 +445,8 @@ $(ECO_PNR)/eco_paths.txt: $(ECO_PNR)/6_final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAS
 # the changed area with the ECO's cells marked, which needs the viewer's own session to mark them
 eco-picture: $(ECO_PNR)/eco_area.png
 
-$(ECO_PNR)/eco_area.png: $(ECO_PNR)/6_final.def flow/picture_eco.tcl
-	$(call run,DEF=$< RESULT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture_eco.tcl,$(ECO_PNR)/eco_picture.log)
+$(ECO_PNR)/eco_area.png: $(ECO_PNR)/6_final.def $(ECO_PNR)/reports/eco_$(ECO_KIND)_changes.txt flow/picture_eco.tcl
+	$(call run,DEF=$< CHANGES=$(ECO_PNR)/reports/eco_$(ECO_KIND)_changes.txt RESULT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture_eco.tcl,$(ECO_PNR)/eco_picture.log)
 
 # the patched bench on the patched RTL
 eco-bench: $(ECO_SRC)/patched.ok

@@ -5,13 +5,22 @@ source $flow_dir/libraries.tcl
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-# the cells that the ECO added, and the box round them with a margin
+# the cells that the ECO added or took from the spares, from its change report, and the box round them
+set names {}
+set file [open $::env(CHANGES)]
+foreach line [split [read $file] \n] {
+    if {[regexp {^(?:added|used) (\S+) } $line -> name] && ![string match eco_fill_* $name]} {
+        lappend names [string map {\\ {}} $name]
+    }
+}
+close $file
 set xs {}
 set ys {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match eco_* $name] && ![regexp {u_regs\.irq_(status|enable)\\?\[4\\?\]} $name]} continue
-    if {[string match eco_fill_* $name]} continue
+foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "$name is not in $::env(DEF)"
+    }
     gui::highlight_inst $name 0
     lassign [$inst getLocation] x y
     lappend xs $x
