@@ -336,3 +336,43 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
      - 1.236 mm2
      - `release-1.4 <release-1.4.rst>`__
+   * - reset-coupling-1.4
+     - build of 2b02bdf
+     - transistor-level dip on three reset-path nets, on sign-off's extraction of release 1.4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `reset-coupling-1.4 <reset-coupling-1.4.rst>`__
+   * - sram-hold-1.4
+     - build of 2b02bdf
+     - the 58 hold cells at SRAM inputs traced; tree stage trials on release 1.4's placement
+     - +1.473 / +0.419 (func / shift, tree stage as built)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `sram-hold-1.4 <sram-hold-1.4.rst>`__
+   * - scan-out-stuck-1.4
+     - build of 2b02bdf
+     - gate-level bench on release 1.4's final netlist with the scan-out gate's ``test_mode`` pin tied high
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `scan-out-stuck-1.4 <scan-out-stuck-1.4.rst>`__
+   * - eco-1.5
+     - stage as in 333a394 (trial 4), on a copy of the build of 2b02bdf
+     - change in metal alone on release 1.4, four trials; trial 3 through every check but the simulations
+     - +0.458 (shift slow), +0.908 (func slow)
+     - 0.000
+     - +0.098 (fast)
+     - \-
+     - DRC 3 of 3, LVS 24 of 24; frozen 7 of 7, 66 nets rerouted, no cell added, removed, moved or resized
+     - 1.236 mm2, 18 spare cells taken into use
+     - `eco-1.5 <eco-1.5.rst>`__
