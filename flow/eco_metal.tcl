@@ -463,7 +463,8 @@ foreach item $deferred {
 }
 
 # the revision bits that change take their other tie cell: the bit's net, with its wire, moves from the output of
-# one cell of the pair to that of the other, so that the router mends only the end beside the two cells
+# one cell of the pair to that of the other, so that the router mends only the end beside the two cells, and the
+# two cells swap nets
 set kept_wires {}
 foreach move $eco_tie_moves {
     lassign [lmap name $move {$block findInst $name}] source target
@@ -471,16 +472,18 @@ foreach move $eco_tie_moves {
         error "revision cells $move are not in the layout"
     }
     set net [[output_iterm $source] getNet]
-    set open [[output_iterm $target] getNet]
-    if {$open ne "NULL" && [load_count $open] > 0} {
-        error "[$target getName] drives [load_count $open] loads already"
+    set spare_net [[output_iterm $target] getNet]
+    if {$spare_net ne "NULL" && [load_count $spare_net] > 0} {
+        error "[$target getName] drives [load_count $spare_net] loads already"
     }
-    rewire [output_iterm $source] NULL
+    # the cell left unused takes the other's empty net, as in the base, so that no cell is left unconnected,
+    # which the frozen check counts as removed
+    if {$spare_net eq "NULL"} {
+        set spare_net [eco_net "[$target getName]_open"]
+    }
+    rewire [output_iterm $target] NULL
+    rewire [output_iterm $source] $spare_net
     rewire [output_iterm $target] $net
-    if {$open ne "NULL"} {
-        $open setDoNotTouch 0
-        odb::dbNet_destroy $open
-    }
     lappend kept_wires [$net getName]
     puts "revision: [$net getName] moves from [$source getName] to [$target getName]"
 }
