@@ -376,3 +376,23 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 3 of 3, LVS 24 of 24; frozen 7 of 7, 66 nets rerouted, no cell added, removed, moved or resized
      - 1.236 mm2, 18 spare cells taken into use
      - `eco-1.5 <eco-1.5.rst>`__
+   * - signoff-1.5
+     - 64602a7 (release 1.4 part), 3185be4 (ECO part, same build)
+     - ``make signoff`` from a clean checkout: release 1.4, then the change in metal alone on it, each with its whole sign-off and release targets
+     - +0.458 (shift slow), +0.908 (func slow)
+     - 0.000
+     - +0.098 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; frozen 7 of 7, goals 10 of 10; electrical open on the two tool rows
+     - 1.236 mm2, 18 spare cells in use
+     - `signoff-1.5 <signoff-1.5.rst>`__
+   * - release-1.5
+     - build of 3185be4
+     - ``signoff run signoff/neath_vfb_eco.toml --release`` on the build of signoff-1.5
+     - +0.458 (shift slow), +0.908 (func slow)
+     - 0.000
+     - +0.098 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
+     - 1.236 mm2
+     - `release-1.5 <release-1.5.rst>`__

@@ -127,4 +127,9 @@ The plan's section Revision cells expected Metal1 and Via1 alone. The wire of re
      - pass, 24 of 24
      - pass, 24 of 24
 
+.. image:: eco-1.5.png
+   :width: 480
+
+The picture (``flow/picture_eco.tcl``, the script of ``make eco-picture``, on the second build of 3185be4) shows the changed area, 1592.48 to 1859.68 um by 2080.58 to 2326.90 um in die coordinates, with the 18 spare cells taken into use in green: cluster 73 in the registers unit's region at the top left, lighter than the engine's rows below, and cluster 80 at the bottom right.
+
 Not checked on the trials: the bench and gate-level simulations, which needed the patched bench (they run in run signoff-1.5), and the release targets on the ECO's layout.

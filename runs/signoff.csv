@@ -14,16 +14,16 @@ neath_vfb,synth_cells,52030
 neath_vfb,timed_endpoints,64775
 neath_vfb,wire_length_um,6.29816e+06
 neath_vfb_eco,bench_line_cycles,128
-neath_vfb_eco,cell_area_um2,1.20406e+06
+neath_vfb_eco,cell_area_um2,1.23578e+06
 neath_vfb_eco,core_area_um2,5.7683e+06
 neath_vfb_eco,die_area_um2,1.00298e+07
-neath_vfb_eco,excepted_endpoints,17947
+neath_vfb_eco,excepted_endpoints,17987
 neath_vfb_eco,exceptions,16
-neath_vfb_eco,hold_slack_ns,0.026296
+neath_vfb_eco,hold_slack_ns,0.097791
 neath_vfb_eco,max_delays_ns,48.474
 neath_vfb_eco,period_ns,8.474
-neath_vfb_eco,power_mw,66.3434
-neath_vfb_eco,setup_slack_ns,0.344084
-neath_vfb_eco,synth_cells,52080
-neath_vfb_eco,timed_endpoints,64722
-neath_vfb_eco,wire_length_um,6.23863e+06
+neath_vfb_eco,power_mw,43.0392
+neath_vfb_eco,setup_slack_ns,0.457826
+neath_vfb_eco,synth_cells,51894
+neath_vfb_eco,timed_endpoints,64789
+neath_vfb_eco,wire_length_um,6.30397e+06
