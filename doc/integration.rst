@@ -3,6 +3,17 @@ NEATH-VFB integration notes
 
 NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 7aadc79 (run record signoff-1.1) unless a row or section names another run.
 
+Release 1.5
+-----------
+
+Release 1.5 is the layout of release 1.4 with a change in its metal and via layers alone (run record signoff-1.5). No cell was added, removed, moved or resized, and the pins, pad ring, bond list, outline, supply grid and clocks are those of release 1.4. It takes 18 spare cells into use to add one interrupt source. What changes for the software and the tester:
+
+- ``IRQ_STATUS`` bit 5 (queue full) is set at each ``clk`` edge that ends a cycle in which the engine offers a record to a full detection queue, outside the detection reset, and ``IRQ_ENABLE`` bit 5 passes it to ``irq``. It tells the host that it is holding up the engine, before ``IRQ_STATUS.dropped`` reports lost lines. A write of 1 during the wait leaves the bit set, so the host takes beats until the engine runs again and then clears it (NEATH-VFB interface, section Registers).
+- ``REVISION`` reads ``0x0115``. Software for release 1.4 that writes 0 to unused bits sees ``irq`` as before, and must mask bit 5 when it reads ``IRQ_STATUS``. Releases 1.4 and older read 0 in bit 5 of both registers.
+- The new registers ``irq_enable[5]`` and ``irq_status[5]`` joined chain 2, which now holds 2,610 registers and unloads after 2,609 shifts, so the patterns of chain 2 change (section Scan). The other chains are those of release 1.4.
+- The board timing sheet below holds for release 1.5: ``make board-timing`` on its layout with sign-off's extraction is within 1 ps of release 1.4's on every line (run signoff-1.5).
+- The workload's core power is 43.04 mW as sign-off counts it (43.03 mW in release 1.4), and the static drop 0.34% on ``vdd`` and 0.31% on ``vss``, as before. The hand-off views come from ``make eco-views`` on the release 1.5 layout, and all twelve read-backs pass.
+
 Release 1.4
 -----------
 
@@ -584,9 +595,9 @@ The tester holds ``test_mode`` at 1 and shifts all four chains at once at 25 MHz
    * - 2
      - 33
      - 37
-     - 2608
+     - 2610 (2608 in release 1.4)
      - 1
-     - 2607
+     - 2609 (2607 in release 1.4)
    * - 3
      - 34
      - 38
@@ -594,7 +605,7 @@ The tester holds ``test_mode`` at 1 and shifts all four chains at once at 25 MHz
      - 22
      - 2606 (2604 in release 1.1)
 
-The figures are those of the release 1.2 netlist of run signoff-1.2, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. The ECO put the two new registers, ``irq_enable[4]`` and ``irq_status[4]``, into chain 3 after ``u_core.u_engine.u_sequencer.pass_elapsed[0]``, away from its scan-in end; the other three chains are those of release 1.1 (run signoff-1.1). Release 1.3 is placed and stitched anew. Its chains have the same lengths and falling-edge registers, with other members, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.3). The tester's patterns for all four chains change. Release 1.4 is placed and stitched anew as well, with the same lengths and falling-edge registers, and each chain now ends on a gate that passes its last register only while ``test_mode`` is 1, which adds no shift. The scan shift simulation unloaded every chain of its netlist (run signoff-1.4), and the spare registers stand outside the chains with their scan pins tied.
+The figures are those of the release 1.2 netlist of run signoff-1.2, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. The ECO put the two new registers, ``irq_enable[4]`` and ``irq_status[4]``, into chain 3 after ``u_core.u_engine.u_sequencer.pass_elapsed[0]``, away from its scan-in end; the other three chains are those of release 1.1 (run signoff-1.1). Release 1.3 is placed and stitched anew. Its chains have the same lengths and falling-edge registers, with other members, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.3). The tester's patterns for all four chains change. Release 1.4 is placed and stitched anew as well, with the same lengths and falling-edge registers, and each chain now ends on a gate that passes its last register only while ``test_mode`` is 1, which adds no shift. The scan shift simulation unloaded every chain of its netlist (run signoff-1.4), and the spare registers stand outside the chains with their scan pins tied. Release 1.5 put ``irq_enable[5]`` into chain 2 after ``u_core.u_regs.grid_count[1]`` and ``irq_status[5]`` after ``u_core.u_regs.irq_status[0]``, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.5). Its other 300 spare registers stand outside the chains.
 
 Floorplan note
 --------------

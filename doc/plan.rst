@@ -596,6 +596,52 @@ Each input of a spare taken is cut from its tie net and wired to the net that th
 
 The stage fails if a cell was added, removed, moved, resized or turned. It destroys the wires of every net whose pins changed, but for the revision nets, and routes those nets again with incremental global and detailed routing. It reports the paths through the spares and the rerouted nets on the router's extraction. The final database, DEF and GDS then follow the chip's own rules. The seal ring is unchanged. The Activ and GatPoly fill depends only on the cells and the die, so it is the same. The metal fill is cut again to the gaps between the wires, so it changes only beside the wires that moved, and the kit's TopMetal fill over the unchanged top layers is the same. ``make eco-xor`` compares the two chip GDS files layer by layer (``scripts/gds_xor.py``) and fails if a layer other than Metal1 to Metal5 and Via1 to Via4, with their fill, differs.
 
+Release 1.5 took 18 spare cells from two clusters: cluster 73, in the registers unit's region, and cluster 80, about 320 um to its south-east in x plus y. The cells as mapped need two ``nand4`` and three inverters, which one cluster does not hold. The distances are in x plus y from the spare to the nearest and the farthest cell of the layout on its nets, and a cell wired to other new cells alone has none (run signoff-1.5, ``eco_metal_changes.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - kind
+     - function
+     - nearest, farthest cell joined (um)
+   * - 73
+     - ``sdfrbp_1``
+     - ``irq_enable[5]``
+     - 18.6, 448.1
+   * - 73
+     - ``sdfrbp_1``
+     - ``irq_status[5]``
+     - 18.7, 104.2
+   * - 73
+     - ``a22oi_1``, ``inv_1``
+     - next state of ``irq_enable[5]``, a write of ``IRQ_ENABLE`` or the held value
+     - 17.5, 207.8; new cells only
+   * - 80
+     - ``nand2_1``, ``a21oi_1``, ``inv_1``
+     - next state of ``irq_status[5]``: the clearing write and the event
+     - 186.7, 419.0; 398.6, 398.6; new cells only
+   * - 80
+     - ``nand2_1``, ``nor2_1``
+     - the event: a record offered, the queue full, no detection reset
+     - 170.5, 1113.8; 780.2, 784.6
+   * - 73
+     - ``a22oi_1``, ``nand3_1``
+     - next state of ``irq`` with bits 4 and 5
+     - 50.1, 171.8; 78.8, 303.4
+   * - 73
+     - ``nand2_1``, ``a22oi_1``
+     - bit 5 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` at their addresses
+     - 75.6, 117.1; 47.2, 178.1
+   * - 73, 80
+     - ``nand4_1``, ``nand4_1``, ``a21oi_1``
+     - read multiplexer of bit 5
+     - 24.8, 257.5; 365.2, 506.5; 18.0, 129.5
+   * - 73
+     - ``inv_1``, ``nand2_1``
+     - read data bit 5
+     - new cells only; 185.9, 185.9
+
 Revision cells
 ~~~~~~~~~~~~~~
 
