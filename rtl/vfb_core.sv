@@ -95,6 +95,7 @@ module vfb_core #(
     logic        record_valid;
     logic [31:0] record;
     logic        record_ready;
+    logic        queue_full_wait;
     logic        record_taken;
 
     logic [6:0]  spi_address;
@@ -299,6 +300,7 @@ module vfb_core #(
         .record       (record),
         .record_ready (record_ready),
         .record_taken (record_taken),
+        .queue_full_wait (queue_full_wait),
         .det_data     (det_data),
         .det_valid    (det_valid),
         .det_last     (det_last),
@@ -353,6 +355,7 @@ module vfb_core #(
         .short_toggle         (short_toggle),
         .detection_reset      (detection_reset),
         .record_taken         (record_taken),
+        .queue_full_wait      (queue_full_wait),
         .irq                  (irq)
     );
 

@@ -10,6 +10,7 @@ module vfb_det_out (
     input  logic [31:0] record,
     output logic        record_ready,
     output logic        record_taken,
+    output logic        queue_full_wait,
     output logic [15:0] det_data,
     output logic        det_valid,
     output logic        det_last,
@@ -34,6 +35,7 @@ module vfb_det_out (
     assign full = write_pointer[3] != read_pointer[3] && write_pointer[2:0] == read_pointer[2:0];
     assign record_ready = !full && !clear;
     assign write = record_valid && record_ready;
+    assign queue_full_wait = record_valid && full && !clear;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -234,6 +234,11 @@ package vfb_runs;
         bit irq_levels[$];
         string trial_context;
 
+        // queue full
+        realtime rise_delays[$];
+        realtime reset_cleared;
+        realtime reset_ended;
+
         // RECORDS clears and detection resets against a record
         int clear_counts[$];
         int clear_edges[$];
@@ -298,6 +303,7 @@ package vfb_runs;
         endfunction
 
         task write_reg(input bit [6:0] address, input logic [15:0] data);
+            if (address == REG_IRQ_STATUS) model.mark_backlog();
             spi.write(address, data);
             model.write_register(address, data);
         endtask
@@ -341,6 +347,7 @@ package vfb_runs;
 
         task check_irq_pin();
             #(4.0 * clk_period_ns);
+            if (!model.irq_known()) fail("bench case: irq follows IRQ_STATUS bit 5, which the model cannot tell here");
             if (irq_pin !== model.irq_level()) begin
                 fail($sformatf("irq is %b, expected %b (IRQ_STATUS 0x%h, IRQ_ENABLE 0x%h)", irq_pin, model.irq_level(),
                                model.irq_status, model.irq_enable));
@@ -2557,8 +2564,15 @@ package vfb_runs;
             note($sformatf("%0d records lost to the detection resets", sink.skipped));
             refill_records(content);
             wait_for_record();
+            #4000.0;
+            if (model.expected.size() <= QUEUE_RECORDS + 2) fail("bench case: too few records wait before rst_n");
+            read_reg(REG_IRQ_STATUS, got);
+            if (!got[IRQ_QUEUE_FULL]) begin
+                fail($sformatf("IRQ_STATUS bit 5 reads 0 with the port held and %0d records waiting",
+                               model.expected.size()));
+            end
 
-            // rst_n after a first beat
+            // rst_n after a first beat, while the engine waits on the full queue
             take_beats(1);
             record_watch = 0;
             pins.rst_n = 1'b0;
@@ -2570,8 +2584,8 @@ package vfb_runs;
             #180.0;
             pins.rst_n = 1'b1;
             #100.0;
-            spi.write(REG_IRQ_ENABLE, 16'(1 << IRQ_RECORD), 0);
-            model.write_register(REG_IRQ_ENABLE, 16'(1 << IRQ_RECORD));
+            spi.write(REG_IRQ_ENABLE, 16'((1 << IRQ_RECORD) | (1 << IRQ_QUEUE_FULL)), 0);
+            model.write_register(REG_IRQ_ENABLE, 16'((1 << IRQ_RECORD) | (1 << IRQ_QUEUE_FULL)));
             sink.relax = 0;
             sink.drop_partial = 1;
             check_reg(REG_IRQ_ENABLE);
@@ -2579,6 +2593,205 @@ package vfb_runs;
             check_irq_pin();
             drain();
             check_registers();
+            queue_full_cases();
+        endtask
+
+        // queue full (bit 5)
+        function void know_queue_full(bit value);
+            model.irq_status[IRQ_QUEUE_FULL] = value;
+            model.queue_full_known = 1;
+        endfunction
+
+        function int irq_sample(realtime clock_edge);
+            foreach (irq_edges[i]) begin
+                if (irq_edges[i] > clock_edge - 0.1 && irq_edges[i] < clock_edge + 0.1) return int'(irq_levels[i]);
+            end
+            return -1;
+        endfunction
+
+        // the last write lands at the clk edge learned from the RECORDS clears
+        function realtime write_landing();
+            return clock_edge_after(spi.last_rise) + real'(clear_landing_edge) * clk_period_ns;
+        endfunction
+
+        // irq follows the write one cycle after it lands and holds for 16 cycles
+        task check_irq_turn(input string write_name, input bit old_level, input bit new_level);
+            realtime landing_edge;
+            landing_edge = write_landing();
+            while (irq_edges[irq_edges.size() - 1] < landing_edge + 17.0 * clk_period_ns) @(posedge pins.clk);
+            if (irq_sample(landing_edge) != int'(old_level)) begin
+                fail($sformatf("irq is %0d in the clk cycle that %s lands, expected %0d", irq_sample(landing_edge),
+                               write_name, old_level));
+            end
+            if (irq_seen(landing_edge + clk_period_ns - 0.1, landing_edge + 17.0 * clk_period_ns, !new_level)) begin
+                fail($sformatf("irq is not %0d in every one of the 16 clk cycles after the one that %s lands",
+                               new_level, write_name));
+            end
+        endtask
+
+        task wait_irq_rise(input string situation, input realtime start);
+            while (irq_pin !== 1'b1) begin
+                if ($realtime > start + 20000.0) fail($sformatf("irq did not rise %s", situation));
+                @(posedge pins.clk);
+            end
+            #(clk_period_ns);
+            know_queue_full(1);
+            foreach (irq_edges[i]) begin
+                if (irq_edges[i] > start && irq_levels[i]) begin
+                    rise_delays.push_back(irq_edges[i] - start);
+                    break;
+                end
+            end
+        endtask
+
+        // A write of 1 to bit 5 that lands while the reduction offers a record to the full queue leaves it set.
+        task clear_during_wait();
+            realtime start;
+            start = $realtime;
+            write_reg(REG_IRQ_STATUS, 16'(1 << IRQ_QUEUE_FULL));
+            know_queue_full(1);
+            repeat (8) @(posedge pins.clk);
+            if (irq_seen(start, $realtime, 0)) begin
+                fail($sformatf("irq fell after a write of 1 to IRQ_STATUS bit 5 that landed while the engine %s",
+                               "waited on the full queue"));
+            end
+            check_reg(REG_IRQ_STATUS);
+        endtask
+
+        // A reset of CTRL leaves bit 5 as it is, and once the reset has landed no edge sets it. Software of
+        // release 1.4 clears its own bits first, which must leave bit 5 set.
+        task clear_during_reset(input string reset_name);
+            realtime start;
+            start = $realtime;
+            write_reg(REG_IRQ_STATUS, 16'h001F);
+            repeat (8) @(posedge pins.clk);
+            if (irq_seen(start, $realtime, 0)) begin
+                fail($sformatf("irq fell after a write of 0x001F to IRQ_STATUS during the %s, which leaves bit 5",
+                               reset_name));
+            end
+            check_reg(REG_IRQ_STATUS);
+            write_reg(REG_IRQ_STATUS, 16'(1 << IRQ_QUEUE_FULL));
+            know_queue_full(0);
+            check_irq_turn($sformatf("a clear of bit 5 during the %s", reset_name), 1, 0);
+            reset_cleared = $realtime;
+            #3000.0;
+            check_reg(REG_IRQ_STATUS);
+        endtask
+
+        // irq stays 0 until the write that ends the reset has landed
+        task end_reset(input string reset_name);
+            write_reg(REG_CTRL, 16'h0001);
+            reset_ended = write_landing();
+            if (irq_seen(reset_cleared, reset_ended + clk_period_ns + 0.1, 1)) begin
+                fail($sformatf("irq rose while the %s was held, where no clk edge may set IRQ_STATUS bit 5",
+                               reset_name));
+            end
+            check_revision_after($sformatf("the %s", reset_name));
+        endtask
+
+        task queue_full_cases();
+            scene content;
+            realtime start;
+            content = new(0);
+            still_targets(content, workload_entries, 0, 4, QUEUE_RECORDS, 15);
+            write_reg(REG_DET_THRESH, 16'(MAX_SCORE));
+            write_reg(REG_IRQ_ENABLE, 16'(1 << IRQ_QUEUE_FULL));
+            set_run(1);
+            sink.ready_mode = READY_ALWAYS;
+            for (int scan = 0; scan < 5; scan++) send_scan(content, scan, 3);
+            video.idle(8);
+            drain();
+            check_reg(REG_IRQ_STATUS);
+            check_irq_pin();
+
+            // eight records with the port held fill the queue, and no record meets it
+            sink.ready_mode = READY_COUNT;
+            sink.beat_allowance = 0;
+            start_scan_lines();
+            send_window_line(content, 5, 0);
+            if (model.expected.size() != QUEUE_RECORDS) fail("bench case: the line of targets gives no eight records");
+
+            // the host has taken no beat, so the chip holds these eight records and no more
+            know_queue_full(0);
+            start = $realtime;
+            wait_for_record();
+            #3000.0;
+            if (irq_seen(start, $realtime, 1)) begin
+                fail("irq rose with eight records in the chip and the port held, where none can meet a full queue");
+            end
+            write_reg(REG_IRQ_STATUS, 16'h001F);
+            check_reg(REG_IRQ_STATUS);
+
+            // every cell crosses, so the reduction meets the full queue and the engine waits
+            write_reg(REG_DET_THRESH, 16'd0);
+            send_window_line(content, 5, 1);
+            wait_irq_rise("after a line of 128 records with eight queued and the port held", $realtime);
+            check_reg(REG_IRQ_STATUS);
+            check_reg(REG_IRQ_ENABLE);
+            for (int i = 0; i < 3; i++) begin
+                clear_during_wait();
+                #(real'(rng.range(100, 900)));
+            end
+
+            // software of release 1.4 enables bits 0 to 4 alone
+            write_reg(REG_IRQ_ENABLE, 16'h001F);
+            check_irq_turn("a write of 0x001F to IRQ_ENABLE", 1, 0);
+            check_reg(REG_IRQ_ENABLE);
+            check_reg(REG_IRQ_STATUS);
+            check_irq_pin();
+            write_reg(REG_IRQ_ENABLE, 16'(1 << IRQ_QUEUE_FULL));
+            check_irq_turn("a write of bit 5 to IRQ_ENABLE", 0, 1);
+
+            // detection reset during the wait
+            start = $realtime;
+            sink.relax = 1;
+            write_reg(REG_CTRL, 16'h0009);
+            sink.drop_partial = 1;
+            model.mark_outstanding_optional();
+            sink.skip_budget = 9;
+            sink.harden_on_match = 1;
+            repeat (2) @(posedge det_clk_pin);
+            sink.expect_idle = 1;
+            if (irq_seen(start, $realtime, 0)) fail("irq fell at a detection reset during the wait on the full queue");
+            check_reg(REG_IRQ_STATUS);
+            clear_during_reset("detection reset");
+            sink.expect_idle = 0;
+            end_reset("detection reset");
+            repeat (4) @(posedge det_clk_pin);
+            sink.relax = 0;
+            wait_irq_rise("after the detection reset ended with records waiting and the port held", reset_ended);
+
+            // the host takes beats until the engine has run again, and the clear then takes
+            sink.ready_mode = READY_ALWAYS;
+            while (model.expected.size() >= QUEUE_RECORDS) #100.0;
+            write_reg(REG_IRQ_STATUS, 16'(1 << IRQ_QUEUE_FULL));
+            check_irq_turn("a clear of bit 5 after the wait", 1, 0);
+            drain();
+            sink.skip_budget = 0;
+            check_reg(REG_IRQ_STATUS);
+            check_irq_pin();
+
+            // engine reset during the wait
+            sink.ready_mode = READY_COUNT;
+            sink.beat_allowance = 0;
+            send_window_line(content, 5, 2);
+            wait_irq_rise("after a second line of 128 records with the port held", $realtime);
+            start = $realtime;
+            write_reg(REG_CTRL, 16'h0003);
+            model.busy_known = 0;
+            repeat (8) @(posedge pins.clk);
+            if (irq_seen(start, $realtime, 0)) fail("irq fell at an engine reset during the wait on the full queue");
+            clear_during_reset("engine reset");
+
+            // the queued records still leave in order
+            sink.ready_mode = READY_ALWAYS;
+            #2000.0;
+            end_reset("engine reset");
+            drain();
+            model.busy_known = 1;
+            check_registers();
+            note($sformatf("queue full: irq rose %0.1f, %0.1f and %0.1f ns %s", rise_delays[0], rise_delays[1],
+                           rise_delays[2], "after the first line, the detection reset's end and the second line"));
         endtask
     endclass
 
