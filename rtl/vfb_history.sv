@@ -101,7 +101,9 @@ module vfb_history (
     assign store_last = store && word_index == 2'd3 && word_line == 8'd255;
     assign rotated_slot = newest_slot == 3'd5 ? 3'd0 : newest_slot + 3'd1;
 
-    assign fifo_pop = fifo_valid && !clear && (!word_valid || consume);
+    // the engine reset holds the word register empty while the ingest keeps writing, so the history pops
+    // every word that arrives and the clear branch below throws it away
+    assign fifo_pop = fifo_valid && (clear || !word_valid || consume);
 
     for (genvar slot = 0; slot < 6; slot++) begin : g_slot_decode
         assign newest_onehot[slot] = newest_slot == slot;

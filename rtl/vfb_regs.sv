@@ -401,7 +401,7 @@ module vfb_regs (
 
     // reads
     vfb_revision #(
-        .VALUE (8'h15)
+        .VALUE (8'h16)
     ) u_revision (
         .value (revision)
     );
