@@ -178,7 +178,7 @@ Video ingest
 
 A sample is taken at each rising edge of ``vid_clk`` at which ``vid_valid`` is 1. ``vid_sol``, ``vid_sos`` and ``vid_data`` are read only with ``vid_valid``. A sample with ``vid_sos`` at 1 starts a scan and a line, whatever ``vid_sol`` is.
 
-Within a scan, lines are counted from 0 at the sample with ``vid_sos`` and samples from 0 at each line's first sample. Both counts stop at 65,535. The window is the 256 lines from line ``WIN_AZ_START`` and, within each, the 128 samples from sample ``WIN_RG_START``. Window line ``a`` (0 to 255) and window cell ``r`` (0 to 127) are the line and sample less these starts.
+Within a scan, lines are counted from 0 at the sample with ``vid_sos`` and samples from 0 at each line's first sample. Both counts stop at 65,535. Later samples of the line count as sample 65,535, and each replaces its cell unless the line has ended at cell 127. The window is the 256 lines from line ``WIN_AZ_START`` and, within each, the 128 samples from sample ``WIN_RG_START``. Window line ``a`` (0 to 255) and window cell ``r`` (0 to 127) are the line and sample less these starts.
 
 Each window sample ``x`` is quantized against the thresholds ``T1``, ``T2`` and ``T3`` as
 
@@ -186,9 +186,9 @@ Each window sample ``x`` is quantized against the thresholds ``T1``, ``T2`` and 
 
 so ``q`` is 0 to 3 whatever the order of the thresholds. Cells pack 32 to a 64-bit word. Word ``w`` of a line holds cells ``32w`` to ``32w + 31``, with cell ``32w + i`` in bits ``[2i+1:2i]``.
 
-A window line ends at its cell 127, at the next line start, or at the next scan start, whichever comes first. A line that ends before cell 127 is a short line. Its missing cells are 0 and it is counted in ``SHORT_LINES``. A window line that has started always yields its four words, so a window line of which no cell lies inside the line (a line shorter than ``WIN_RG_START`` samples) yields four zero words and is also short.
+A window line ends at its cell 127, at the next line start, or at the next scan start, whichever comes first. A line reaches the core after 4 further rising edges of ``vid_clk`` (3 when the next line or scan start ends it), so a line that ends as ``vid_clk`` stops waits, with its pass and any scan end, until the clock runs again. A line that ends before cell 127 is a short line. Its missing cells are 0 and it is counted in ``SHORT_LINES``. A window line that has started always yields its four words, so a window line of which no cell lies inside the line (a line shorter than ``WIN_RG_START`` samples) yields four zero words and is also short.
 
-The ingest holds 16 words, four lines. A window line is dropped whole when, at its start, fewer than four words of room are left. A dropped line is counted in ``LINES_DROPPED`` and sets ``IRQ_STATUS.dropped``, and is not counted as short. It reads as zeros in the history, like a line that never arrived.
+The ingest holds 16 words, four lines. A window line is dropped whole when, at its start, fewer than four words of room are left. A dropped line is counted in ``LINES_DROPPED`` and sets ``IRQ_STATUS.dropped``, and is not counted as short. It reads as zeros in the history, like a line that never arrived. No window line is dropped while every window line lasts at least 128 ``vid_clk`` cycles at up to 40 MHz, each scan has at least 8 window lines, the host takes every beat and the passes send no more records than the port carries while the lines arrive (94 a line). Other traffic can drop lines, and each drop is counted.
 
 After ``rst_n`` or an ingest reset the ingest takes nothing until the next scan start.
 
@@ -253,7 +253,7 @@ For the newest line ``a`` and each cell ``r``, hypothesis ``h`` scores
 
 where ``qk`` is the quantized cell of the scan of age ``k``, and a line or cell outside 0 to 255 or 0 to 127 reads 0. ``S`` is 0 to 18. The best score of a cell is the highest ``S`` over the valid hypotheses, and its hypothesis is the lowest ``h`` that reaches it. A cell with no valid hypothesis has no best score.
 
-A pass runs for each window line that arrived whole, while ``CTRL.run`` is 1 and ``H`` is not 0. It sends a record for each cell whose best score is at least ``DET_THRESH``, provided the slots of ages 1 to 5 are valid. ``GRID_COUNT`` and ``DET_THRESH`` are read once at the start of each pass. Records leave in the order of the lines, and by cell within a line.
+A pass runs for each window line that arrived whole. A line gets a pass if ``CTRL.run`` is 1 and ``H`` is not 0 when the engine takes it, once its four words are in the newest-line register and the previous pass has left the lanes. A line taken while run is 0 gets none. A pass sends a record for each cell whose best score is at least ``DET_THRESH``, provided the slots of ages 1 to 5 are valid. ``GRID_COUNT`` and ``DET_THRESH`` are read once at the start of each pass. Records leave in the order of the lines, and by cell within a line.
 
 .. list-table::
    :header-rows: 1
@@ -271,12 +271,12 @@ A pass runs for each window line that arrived whole, while ``CTRL.run`` is 1 and
    * - ``[4:0]``
      - scan number, modulo 32
 
-A 128-hypothesis pass takes 128 ``clk`` cycles, one group of four a cycle, and ``PASS_CYCLES`` holds the longest pass seen, stalls included. With the host ready, a pass of ``H`` hypotheses takes exactly ``4 * ceil(H / 4)`` cycles when each segment has at least 10 groups (``H`` from 37 to 128). A smaller grid takes longer, because a segment may start only once the records of the segment before the previous one have reached the detection queue, and a group needs 10 cycles from issue to the reduction. A pass may start late when the detection port is slow: the engine starts each 32-cell segment only once the records of the segment before the previous one are in the detection queue. When lines then arrive faster than passes end, the ingest drops lines as above.
+A 128-hypothesis pass takes 128 ``clk`` cycles, one group of four a cycle, and ``PASS_CYCLES`` holds the longest pass seen, stalls included. With the host ready, a pass of ``H`` hypotheses takes exactly ``4 * ceil(H / 4)`` cycles when each segment has at least 10 groups (``H`` from 37 to 128) and the pass sends at most 8 records. More records can lengthen it. A smaller grid takes longer, because a segment may start only once the records of the segment before the previous one have reached the detection queue, and a group needs 10 cycles from issue to the reduction. A pass may start late when the detection port is slow: the engine starts each 32-cell segment only once the records of the segment before the previous one are in the detection queue. When lines then arrive faster than passes end, the ingest drops lines as above.
 
 Detection port
 --------------
 
-``det_clk`` runs at half the ``clk`` rate whenever ``clk`` runs and ``rst_n`` is high. It is held low while ``rst_n`` is low. A record leaves as two beats, ``[31:16]`` first with ``det_last`` at 0, then ``[15:0]`` with ``det_last`` at 1. A beat is transferred at a rising edge of ``det_clk`` at which ``det_valid`` and ``det_ready`` are both 1. ``det_data``, ``det_valid`` and ``det_last`` change only after a falling edge of ``det_clk``, half a period before the host's sampling edge. ``det_valid`` stays 1 and the beat stays unchanged until the beat is taken. The port carries one beat a ``det_clk`` cycle, so one record every four ``clk`` cycles.
+``det_clk`` runs at half the ``clk`` rate whenever ``clk`` runs and ``rst_n`` is high. It is held low while ``rst_n`` is low and toggles from the third rising edge of ``clk`` after ``rst_n`` rises. A record leaves as two beats, ``[31:16]`` first with ``det_last`` at 0, then ``[15:0]`` with ``det_last`` at 1. A beat is transferred at a rising edge of ``det_clk`` at which ``det_valid`` and ``det_ready`` are both 1. ``det_data``, ``det_valid`` and ``det_last`` change only after a falling edge of ``det_clk``, half a period before the host's sampling edge. ``det_valid`` stays 1 and the beat stays unchanged until the beat is taken. The port carries one beat a ``det_clk`` cycle, so one record every four ``clk`` cycles.
 
 The chip queues 8 records. Records are never dropped at the port: a full queue holds up the engine.
 
@@ -401,7 +401,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - ``PASS_CYCLES``
      - read, write clears
      - ``0x0000``
-     - longest pass in ``clk`` cycles, from its first group to its last, both counted
+     - longest pass in ``clk`` cycles, from its first group to its last, both counted, stops at ``0xFFFF``
 
 ``REVISION`` tells releases apart. It reads ``0x0114`` in release 1.4 and ``0x0115`` in release 1.5, and a later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0. Releases 1.0 to 1.3 have no ``REVISION`` register, so address ``0x0F`` reads 0 there, and a host that reads 0 must treat the chip as release 1.3 or older: ``IRQ_STATUS`` bit 4 then exists only if the chip is release 1.2 or 1.3, which the host cannot tell from release 1.1 by reading. The value is fixed by cells, not by a register, so it reads the same in the first ``clk`` cycle after every reset and needs no clock.
 
@@ -468,7 +468,7 @@ Each reset bit of ``CTRL`` holds its unit in reset while it is 1. The host write
      - resets the SPI frame's bit count and shift register
      - the next rising edge of ``spi_sck`` is the first bit of a frame
 
-No port takes a transfer while the logic behind it is in reset: the ingest ignores video, the detection port holds ``det_valid`` at 0, and a register write or read waits in the SPI clock domain until the core leaves ``rst_n``'s reset, which takes 3 ``clk`` cycles. Each unit takes a transfer in the first cycle after its reset ends: a video sample with ``vid_sos`` in the first ``vid_clk`` cycle after the ingest's reset synchronizer releases, a beat in the first ``det_clk`` cycle, and an SPI frame 100 ns after ``rst_n`` rises.
+No port takes a transfer while the logic behind it is in reset: the ingest ignores video, the detection port holds ``det_valid`` at 0, and a register write or read waits in the SPI clock domain until the core leaves ``rst_n``'s reset, which takes 3 ``clk`` cycles. Each unit takes a transfer in the first cycle after its reset ends: a video sample with ``vid_sos`` in the first ``vid_clk`` cycle after the ingest's reset synchronizer releases, the detection port, which offers a waiting record at the third falling edge of ``det_clk`` after the write that clears bit 3 lands, and an SPI frame 100 ns after ``rst_n`` rises.
 
 Requests that meet
 ------------------
@@ -510,6 +510,8 @@ Requests that meet
      - the bit keeps its value, and no edge after the write's sets it while the reset lasts
    * - full ingest queue at a window line's start
      - the line is dropped whole and counted
+   * - ingest reset while a line's count crosses
+     - a short line's count crosses at the third rising edge of ``vid_clk`` after the sample that ends the line, and a dropped line's at the third after its first sample. A line whose count crosses after the rising edge of ``spi_sck`` of the write's last data bit may go uncounted; one whose count crosses at or before it is counted
    * - short line
      - padded with zeros, counted, passed as a whole line
    * - scan start before line 255

@@ -178,7 +178,7 @@ A pass reads the older scans through a fixed six-stage schedule. Each stage ends
 
 The bank-address-to-lane-input latency is counted from the edge at which S0 takes a group to the edge at which S5 takes that group's data. It is five cycles for every bank, and the latency simulation measures it for each of the twelve banks. The adder trees and the reduction follow S5 in further stages, as many as timing needs.
 
-For each of the four segments of the line the sequencer issues ``G = ceil(H / LANES)`` groups, one a cycle, with no bubble between segments. A pass therefore takes ``4 * G`` cycles, which is 128 at four lanes and the full grid, as long as the host is ready and each segment has at least 10 groups (``H`` of 37 or more). A group takes 10 cycles from issue to the reduction, and a segment starts only once the segment before the previous one has been queued (see Detections), so a smaller grid leaves gaps between segments. Idle lanes of the last group are masked. A pass for a line starts once the line's four words are in the newest-line register, ``CTRL.run`` is 1 and ``H`` is not 0.
+For each of the four segments of the line the sequencer issues ``G = ceil(H / LANES)`` groups, one a cycle, with no bubble between segments. A pass therefore takes ``4 * G`` cycles, which is 128 at four lanes and the full grid, as long as the host is ready, each segment has at least 10 groups (``H`` of 37 or more) and the pass sends at most 8 records. More records can lengthen it. A group takes 10 cycles from issue to the reduction, and a segment starts only once the segment before the previous one has been queued (see Detections), so a smaller grid leaves gaps between segments. Idle lanes of the last group are masked. A line gets a pass if ``CTRL.run`` is 1 and ``H`` is not 0 when the engine takes it, once its four words are in the newest-line register and the previous pass has left the lanes. A line taken while run is 0 gets none.
 
 Newest line
 ~~~~~~~~~~~
