@@ -284,6 +284,31 @@ $(PNR)/spare_cells.txt: $(PNR)/reports/spare_cells.txt $(PNR)/6_final.def script
 	$(PYTHON) scripts/check_spares.py $< $(PNR)/6_final.def $(SPARE_REACH) $@ \
 	    $(filter-out %_tech.lef,$(GDS_LEF))
 
+# the stand-in for sign-off's open slew rows at the slow and typical corners: the pins over the limit must be
+# exactly the bond pads' pins of the output pads, in sign-off's items and its own max slew reports. A copy of the
+# reports with one more pin over the limit must fail it.
+SLEW_CORNERS := slow_1p08V_125C typ_1p20V_25C
+SLEW_PAD_MASTER := sg13g2_IOPadOut16mA
+SLEW_PAD_COUNT := 25
+SLEW_DAMAGED := $(BUILD)/slew_damaged
+SLEW_CHECK = $(PYTHON) scripts/check_slew_pins.py --report $(SIGNOFF_OUT)/report.json \
+    --config $(SIGNOFF_CONFIG) signoff/neath_vfb.common.toml signoff/neath_vfb.limits.toml --def $(PNR)/6_final.def \
+    --pad-master $(SLEW_PAD_MASTER) --count $(SLEW_PAD_COUNT) --modes $(VIEW_MODES) --corners $(SLEW_CORNERS)
+
+.PHONY: slew-pins
+
+slew-pins: scripts/check_slew_pins.py
+	$(SLEW_CHECK) --timing $(SIGNOFF_OUT)/timing
+	rm -rf $(SLEW_DAMAGED)
+	for mode in $(VIEW_MODES); do for corner in $(SLEW_CORNERS); do mkdir -p $(SLEW_DAMAGED)/$$mode/$$corner; \
+	    cp $(SIGNOFF_OUT)/timing/$$mode/$$corner/max_slew.rpt $(SLEW_DAMAGED)/$$mode/$$corner/ || exit 1; done; done
+	printf '%-40s %11.6f %11.6f %11.6f (VIOLATED)\n' damaged_copy/X 1.5 1.6 -0.1 \
+	    >> $(SLEW_DAMAGED)/$(word 1,$(VIEW_MODES))/$(word 1,$(SLEW_CORNERS))/max_slew.rpt
+	if $(SLEW_CHECK) --timing $(SLEW_DAMAGED) > $(SLEW_DAMAGED)/check.log; then \
+	    echo "FAIL slew pins: a copy with damaged_copy/X over the limit passed"; exit 1; fi
+	grep -q 'other pins over: damaged_copy/X' $(SLEW_DAMAGED)/check.log
+	@echo "slew pins: the copy with damaged_copy/X over the limit is refused"
+
 # the Activ density, drawn and fill, of the density deck's window beside the keep-out on the final GDS
 ACTIV_WINDOW ?= 400 400 1200 1200
 
@@ -353,15 +378,15 @@ $(EQUIV)/equiv.ok: $(EQUIV)/inputs.sha256
 
 # a change to a released layout: the patches in ECO_PATCH_DIR go onto a copy of rtl/, tb/ and model/, which
 # synthesis takes with the same script and settings, and the changed registers' cones go into the final database
-# of the release underneath. Release 1.2 was a functional ECO on release 1.1 (eco/release-1.2, since folded into
-# the sources); release 1.5 is a change in metal and via layers alone on release 1.4 (eco/release-1.5), which
-# make signoff builds and signs off after release 1.4. Sign-off reads a design's files from the project's root, so
+# of the release underneath. Release 1.2 was a functional ECO on release 1.1 and release 1.5 a change in metal and
+# via layers alone on release 1.4; both sets of patches are folded into the sources. The stage waits for patches in
+# eco/next/, and neither make signoff nor CI runs it. Sign-off reads a design's files from the project's root, so
 # the copy's design.json names them under the copy.
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
 ECO_PNR := $(ECO)/pnr
-ECO_PATCH_DIR ?= eco/release-1.5
+ECO_PATCH_DIR ?= eco/next
 ECO_PATCHES := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_CONFIG := signoff/neath_vfb_eco.toml
@@ -469,12 +494,12 @@ eco-signoff: final eco-final
 
 # the targets of a change in metal alone that sign-off has no figure for: REVISION on its cells, the kept reset
 # trees' recovery with no cell of repair, the reset noise bound on every set and reset net, and the chip GDS
-# against release 1.4's, layer by layer
+# against the start's, layer by layer
 ECO_REVISION_VALUE = 0x$$(sed -n "s/.*\.VALUE (8'h\([0-9A-Fa-f]*\)).*/\1/p" $(ECO_SRC)/rtl/vfb_regs.sv)
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 METAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
-.PHONY: eco-release-targets eco-xor base-identity
+.PHONY: eco-release-targets eco-xor
 
 # the spares left free after the change, each kind within the reach of the next cluster out
 SPARE_REACH_AFTER := 400
@@ -499,13 +524,6 @@ $(ECO_PNR)/gds_xor.txt: $(BASE_PNR)/6_final.gds $(ECO_PNR)/6_final.gds scripts/g
 	$(PYTHON_EXE) scripts/gds_xor.py --before $(BASE_PNR)/6_final.gds --after $(ECO_PNR)/6_final.gds --top $(TOP) \
 	    --layers $(KIT_LAYERS) --allow $(METAL_LAYERS) --threads $(THREADS) --output $@.new
 	mv $@.new $@
-
-# release 1.4 as released: its DEF and GDS, byte for byte
-RELEASE_1_4_SHA256 := 93b804b0466b15dfa0e2cd19f144b0092597d14c03ce300ff65d2b696531fec5 $(PNR)/6_final.def \
-    df7252ff0c6391a8c4044e770ef4bd08da52ae32cbe01c106ab8d054f55f4959 $(PNR)/6_final.gds
-
-base-identity: $(PNR)/6_final.def $(PNR)/6_final.gds
-	printf '%s  %s\n' $(RELEASE_1_4_SHA256) | sha256sum --check
 
 # the hand-off views of an ECO's layout, written from its final database and sign-off's extraction of it after
 # make signoff, and read back as those of 1.1
@@ -532,10 +550,10 @@ ci-function:
 ci-early: $(PNR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/ci_early
 
-# the whole sign-off of the chip (release 1.1, and release 1.3 on): the chip from synthesis to its final GDS, the
-# own simulations on the final netlist, the command's every check, the grid's current density from its drop
-# analysis, the board timing on its extraction and the release targets; then the same for release 1.5's change
-# in metal alone on that layout. A failing run still gets the rest, and fails the target after them.
+# the whole sign-off of the chip: the chip from synthesis to its final GDS, the own simulations on the final
+# netlist, the command's every check, the grid's current density from its drop analysis, the board timing on its
+# extraction, the release targets and the slew stand-in. A failing run still gets the rest, and fails the target
+# after them.
 FINAL_NETLIST := $(PNR)/6_final.v
 .PHONY: signoff eco-views
 
@@ -547,9 +565,7 @@ signoff: final $(FINAL_NETLIST)
 	    $(MAKE) dc-current IR_DIR=$(SIGNOFF_OUT)/ir || status=1; \
 	    $(MAKE) board-timing bank-paths hold-cells power-breakdown || status=1; \
 	    $(MAKE) release-targets || status=1; \
-	    $(MAKE) base-identity || status=1; \
-	    $(MAKE) eco-signoff || status=1; \
-	    $(MAKE) eco-release-targets || status=1; \
+	    $(MAKE) slew-pins || status=1; \
 	    exit $$status
 
 # hand-off views of the final layout, each read back by a fresh session, which must also refuse a damaged copy
