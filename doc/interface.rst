@@ -375,7 +375,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
    * - ``0x0F``
      - ``REVISION``
      - read
-     - ``0x0115`` (release 1.5)
+     - ``0x0116`` (release 1.6)
      - ``[15:8]`` part number, ``0x01``; ``[7:4]`` major and ``[3:0]`` minor release (from release 1.4)
    * - ``0x10``
      - ``LINES_DROPPED``
@@ -403,7 +403,7 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
      - ``0x0000``
      - longest pass in ``clk`` cycles, from its first group to its last, both counted, stops at ``0xFFFF``
 
-``REVISION`` tells releases apart. It reads ``0x0114`` in release 1.4 and ``0x0115`` in release 1.5, and a later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0. Releases 1.0 to 1.3 have no ``REVISION`` register, so address ``0x0F`` reads 0 there, and a host that reads 0 must treat the chip as release 1.3 or older: ``IRQ_STATUS`` bit 4 then exists only if the chip is release 1.2 or 1.3, which the host cannot tell from release 1.1 by reading. The value is fixed by cells, not by a register, so it reads the same in the first ``clk`` cycle after every reset and needs no clock.
+``REVISION`` tells releases apart. It reads ``0x0114`` in release 1.4, ``0x0115`` in release 1.5 and ``0x0116`` in release 1.6, and a later release made by a change to the metal and via layers alone gives its own value in bits 7 to 0. Releases 1.0 to 1.3 have no ``REVISION`` register, so address ``0x0F`` reads 0 there, and a host that reads 0 must treat the chip as release 1.3 or older: ``IRQ_STATUS`` bit 4 then exists only if the chip is release 1.2 or 1.3, which the host cannot tell from release 1.1 by reading. The value is fixed by cells, not by a register, so it reads the same in the first ``clk`` cycle after every reset and needs no clock.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +420,9 @@ Registers are 16 bits. Unused bits read 0 and ignore writes. An address not list
    * - 1.5
      - ``0x0115``
      - the metal and via layers of release 1.4 changed
+   * - 1.6
+     - ``0x0116``
+     - a full set of masks
 
 The grid entries are not reset. ``irq`` is 1 while any bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS.scan_done`` is set each time a scan ends in the history. An event in the same cycle as a write that clears its bit leaves the bit set.
 
@@ -456,7 +459,7 @@ Each reset bit of ``CTRL`` holds its unit in reset while it is 1. The host write
      - every register to its reset value; the SPI frame as below
      - the ingest waits for a scan start; the history for its first scan
    * - engine reset
-     - stops the pass in progress and discards its records that are not yet queued; clears the slot valid bits and the scan number; empties the newest-line store
+     - stops the pass in progress and discards its records that are not yet queued; clears the slot valid bits and the scan number; empties the newest-line store. The history takes and discards every line that the ingest queues, so video during the reset drops no line
      - the history discards words until the next scan start; counters and registers keep their values
    * - ingest reset
      - empties the ingest queue, resetting its write and read pointers together; drops the line in progress without counting it
