@@ -51,14 +51,12 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # interrupt and scan pins
 # the host samples irq asynchronously: it reaches the pin 1 ns before the end of the core period that
 # follows the clock's arrival at its register (NEATH-VFB interface, section Board timing), so it is bounded
-# to 7.474 ns from that register's clock pin. The scan pins carry nothing in operation, as scan_en at 0
-# deselects every scan input and test_mode at 0 holds every scan_out at 0; they are bounded like
-# asynchronous pins, to one core period from the launching register's clock pin or from the pin. None has
-# a hold check. scan_in keeps an input delay so that the scan inputs at the heads of the chains count as
-# constrained.
+# to 7.474 ns from that register's clock pin, with no hold check. The scan pins carry nothing in operation:
+# scan_en at 0 deselects every scan input, bounded like an asynchronous pin to one core period with no hold
+# check, and test_mode at 0 holds every scan_out at 0, so no path reaches them. scan_in keeps an input delay
+# so that the scan inputs at the heads of the chains count as constrained.
 set_max_delay 7.474 -ignore_clock_latency -to [get_ports irq]
-set_max_delay 8.474 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {irq scan_out[*]}]
+set_false_path -hold -to [get_ports irq]
 set_input_delay -clock clk_core -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay -clock clk_core -min 2.0 [get_ports {scan_in[*]}]
 set_max_delay 8.474 -ignore_clock_latency -from [get_ports {scan_in[*]}]
