@@ -517,6 +517,7 @@ eco-release-targets: eco-xor $(ECO_PNR)/spare_cells_after.txt
 	$(PYTHON) scripts/check_targets.py --clock-buffers $(BASE_PNR)/reports/cts_clock_buffers.txt \
 	    --reset detection=$(ECO_PNR)/detection_reset.txt --reset core=$(ECO_PNR)/core_reset.txt \
 	    --reset rst_n=$(ECO_PNR)/pin_reset.txt --max-clock-buffers $(MAX_CLOCK_BUFFERS) --min-recovery-ns $(MIN_RESET_RECOVERY)
+	$(MAKE) $(ECO_REPORTS) SIGNOFF_CONFIG=$(ECO_CONFIG) slew-pins
 
 eco-xor: $(ECO_PNR)/gds_xor.txt
 
