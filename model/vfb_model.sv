@@ -29,7 +29,7 @@ package vfb_model;
     localparam bit [6:0] REG_PASS_CYCLES = 7'h14;
 
     localparam bit [15:0] CHIP_ID = 16'h5646;
-    localparam bit [15:0] REVISION = 16'h0115;
+    localparam bit [15:0] REVISION = 16'h0116;
 
     localparam int CTRL_RUN = 0;
     localparam int CTRL_ENGINE_RESET = 1;
@@ -292,11 +292,15 @@ package vfb_model;
         function void engine_reset();
             history_active = 0;
             history_fresh = 1;
-            history_discarding = 1;
-            discard_seq = scan_seq;
             whole_scans = 0;
             scan_number = 0;
             mark_outstanding_optional();
+        endfunction
+
+        // the rest of the scan in progress is discarded
+        function void engine_release();
+            history_discarding = 1;
+            discard_seq = scan_seq;
         endfunction
 
         function void ingest_reset();
@@ -311,6 +315,7 @@ package vfb_model;
             case (address)
                 REG_CTRL: begin
                     if (data[CTRL_ENGINE_RESET] && !ctrl[CTRL_ENGINE_RESET]) engine_reset();
+                    if (!data[CTRL_ENGINE_RESET] && ctrl[CTRL_ENGINE_RESET]) engine_release();
                     if (data[CTRL_INGEST_RESET] && !ctrl[CTRL_INGEST_RESET]) ingest_reset();
                     ctrl = data[3:0];
                 end
@@ -516,6 +521,7 @@ package vfb_model;
         // history
         function void history_line(int seq, int line, byte unsigned cells [WINDOW_CELLS]);
             int slot;
+            if (ctrl[CTRL_ENGINE_RESET]) return;
             if (history_discarding && seq == discard_seq) return;
             history_discarding = 0;
             if (!history_has_seq || seq != history_seq) begin

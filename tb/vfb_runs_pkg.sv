@@ -1757,7 +1757,115 @@ package vfb_runs;
             check_registers();
             check_counters();
             check_pass_cycles(0, cycles);
+            reset_over_video();
         endtask
+
+        // engine reset held over video, then over a scan start
+        task reset_over_video();
+            scene content;
+            scene still;
+            int cycles;
+            int fill_gap;
+            int still_cell;
+            int records_before;
+            bit release_armed;
+            logic [15:0] dropped;
+            logic [15:0] irq_status;
+            base_setup(9, 32);
+            content = new(3);
+            random_targets(content, workload_entries, 8, 5, 5, 4);
+            sink.ready_mode = READY_ALWAYS;
+
+            // the zero fill of 252 missing lines takes 504 clk cycles, under 200 vid_clk cycles
+            fill_gap = 200;
+            records_before = sink.records;
+            for (int scan = 0; scan < 6; scan++) send_scan(content, scan, 4, fill_gap);
+            drain();
+            if (sink.records == records_before) fail("bench case: the scans before the engine reset gave no records");
+            check_counters();
+
+            // ten window lines while the reset is held
+            write_reg(REG_LINES_DROPPED, 16'h0000);
+            write_reg(REG_IRQ_STATUS, 16'h003F);
+            write_reg(REG_CTRL, 16'h0003);
+            repeat (200) @(posedge pins.clk);
+            send_scan(content, 6, 10);
+            repeat (2000) @(posedge pins.clk);
+            read_reg(REG_LINES_DROPPED, dropped);
+            if (dropped != 16'h0000) begin
+                fail($sformatf("LINES_DROPPED reads %0d after ten window lines with the engine reset held, expected 0",
+                               dropped));
+            end
+            read_reg(REG_IRQ_STATUS, irq_status);
+            if (irq_status[IRQ_DROPPED]) begin
+                fail($sformatf("IRQ_STATUS reads 0x%04h after ten window lines with the engine reset held, %s",
+                               irq_status, "where bit 0 (dropped) must be clear"));
+            end
+            check_reg(REG_IRQ_STATUS);
+            check_reg(REG_STATUS);
+            check_reg(REG_SCANS);
+            check_reg(REG_SHORT_LINES);
+
+            // reset held over a scan start and ended in its fifth window line
+            if (workload_entries[0] != 16'h0000) fail("bench case: hypothesis 0 is not the still one");
+            still = new(3);
+            still_cell = 50;
+            still.add(0, workload_entries[0], 4, still_cell, 0);
+            write_reg(REG_DET_THRESH, 16'd15);
+            start_scan_lines();
+            release_armed = 0;
+            fork
+                begin
+                    send_lines(still, 7, 0, 3);
+                    release_armed = 1;
+                    send_lines(still, 7, 4, 7);
+                end
+                begin
+                    longint start;
+                    wait (release_armed);
+                    start = video.samples;
+                    wait_samples(20);
+                    write_reg(REG_CTRL, 16'h0001);
+                    note($sformatf("engine reset ended %0d samples into window line 4", video.samples - start));
+                    check_revision_after("the engine reset held over a scan start");
+                end
+            join
+            video.idle(fill_gap);
+
+            // records return in the sixth whole scan, numbered 5
+            for (int scan = 8; scan < 13; scan++) send_scan(still, scan, 6, fill_gap);
+            drain();
+            start_scan_lines();
+            for (int line = 0; line < 6; line++) begin
+                byte unsigned samples[$];
+                window_samples(still, 13, line, 128, samples);
+                model.feed_line(line == 0, samples);
+                if (line == 4) check_still_record(still_cell);
+                video.send(samples, line == 0);
+            end
+            video.idle(fill_gap);
+            drain();
+            check_registers();
+            check_counters();
+            check_pass_cycles(0, cycles);
+        endtask
+
+        // the model's record for the still target of the sixth scan
+        function void check_still_record(int range_cell);
+            bit found;
+            found = 0;
+            foreach (model.expected[i]) begin
+                logic [31:0] word;
+                word = model.expected[i].word;
+                if (model.expected[i].line_tag != model.line_tag || int'(word[23:17]) != range_cell) continue;
+                found = 1;
+                if (word != pack_record(4, range_cell, 0, MAX_SCORE, 5)) begin
+                    fail($sformatf("bench case: the still target gives %s in the sixth scan after the engine reset",
+                                   record_text(word)));
+                end
+            end
+            if (!found) fail("bench case: the still target gives no record in the sixth scan after the engine reset");
+        endfunction
 
         task test_reset_ingest();
             scene content;
