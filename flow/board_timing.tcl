@@ -188,6 +188,25 @@ foreach {mode direction patterns reference edge} $sheet {
     }
 }
 
+# irq against its bound from the launching register's clock pin, which the sheet gives beside the rows above
+set_mode func
+lappend lines "" "irq against its set_max_delay bound from the register's clock pin, mode func"
+foreach corner {slow fast} {
+    set ends [find_timing_paths -scenes func_$corner -path_delay max -to [get_ports irq]]
+    if {[llength $ends] != 1} {
+        error "func_$corner: no bounded path to irq"
+    }
+    set end [lindex $ends 0]
+    set arrival [ns [$end data_arrival_time]]
+    set slack [ns [$end slack]]
+    lappend lines [format "  %-4s %-38s %7.3f ns  bound %7.3f  slack %7.3f  register %s" $corner "arrival after the register's clock pin" \
+        $arrival [expr {$arrival + $slack}] $slack [regsub {/[^/]+$} [get_full_name [$end startpoint]] {}]]
+    with_output_to_variable text {
+        report_checks -scenes func_$corner -path_delay max -to [get_ports irq] -format full -digits 3
+    }
+    lappend reports "func_$corner: irq" $text
+}
+
 # written only when every row is found
 set file [open $::env(RESULT) w]
 puts $file "Chip figures at the pins for the board timing sheet"
