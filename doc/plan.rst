@@ -642,6 +642,8 @@ Release 1.5 took 18 spare cells from two clusters: cluster 73, in the registers 
      - read data bit 5
      - new cells only; 185.9, 185.9
 
+Release 1.6 is laid out again from its RTL, with release 1.5's change among the design's own cells, so every spare cell is free again.
+
 Revision cells
 ~~~~~~~~~~~~~~
 
@@ -833,7 +835,7 @@ Reset trees
 
 Every reset net with more than 8 reset pins is a balanced tree of ``sg13g2_buf_8`` from global placement on, with a ``sg13g2_buf_16`` beside the synchronizer's bypass multiplexer and a repeater of that size every 600 um along the trunk to the tree's top. The leaves are formed within each placement region, so that no leaf buffer drives reset pins in two regions, and a buffer whose loads spread over more than 300 um in x plus y, half the repeater spacing, is a ``sg13g2_buf_16``.
 
-The core reset has 4,769 loads, 19 of them the clock gates' enables and 4,750 reset pins: 4,339 in the centre strip and beside the east pads, where no region is set, 266 in the registers unit's region, 12 in each of the twelve address regions and one in a bank channel. The ingest holds none, since its registers take the ingest's own reset. At 7 loads a leaf (see below) that gives 623, 38, 24 and 1 leaves, and with the levels above them, the root and the repeaters 789 buffers, of which the 24 with the widest loads are ``sg13g2_buf_16``. In release 1.3 design and timing repair were free to work on this tree. They made most of its buffers smaller, added 318 buffers of their own for slew and fanout, and left a chain of 35 buffers from the synchronizer to bank 11's write register, which carried the chip's worst setup path in mode ``func`` at the slow corner (core reset recovery, +0.923 ns in run signoff-1.3). From release 1.4 the core reset's tree is kept as built, like the detection reset's, and must keep at least 1.5 ns of recovery slack at the slow corner with no cell of repair in it. A kept tree gets no repair of slew, capacitance or fanout, so the sizes above are chosen for those limits, and sign-off's electrical check judges every one of its nets.
+The core reset has 4,771 loads, 19 of them the clock gates' enables and 4,752 reset pins: 4,339 in the centre strip and beside the east pads, where no region is set, 268 in the registers unit's region, 12 in each of the twelve address regions and one in a bank channel. The ingest holds none, since its registers take the ingest's own reset. At 7 loads a leaf (see below) that gives 623, 38, 24 and 1 leaves, and with the levels above them, the root and the repeaters 789 buffers, of which the 24 with the widest loads are ``sg13g2_buf_16``. In release 1.3 design and timing repair were free to work on this tree. They made most of its buffers smaller, added 318 buffers of their own for slew and fanout, and left a chain of 35 buffers from the synchronizer to bank 11's write register, which carried the chip's worst setup path in mode ``func`` at the slow corner (core reset recovery, +0.923 ns in run signoff-1.3). From release 1.4 the core reset's tree is kept as built, like the detection reset's, and must keep at least 1.5 ns of recovery slack at the slow corner with no cell of repair in it. A kept tree gets no repair of slew, capacitance or fanout, so the sizes above are chosen for those limits, and sign-off's electrical check judges every one of its nets.
 
 Three trees are kept as built: ``rst_n`` from its pad to the synchronizers and the logic that forms their asynchronous inputs, and the core and detection resets below their synchronizers. ``rst_n`` was kept from the second trial of release 1.4 on (run record base-1.4). Left to repair, its net to the detection reset synchronizer at the east edge became a chain of about 60 small buffers, and the bypass path of test mode, held to one core period from the pin, missed by 6.36 ns.
 
