@@ -3,6 +3,18 @@ NEATH-VFB integration notes
 
 NEATH-VFB is one die in an 80-lead QFP with a 14 x 20 mm body, with 69 pads on its four edges. It is handed over as the chip GDS with seal ring and fill, together with the pad and bond list, the board timing sheet and the floorplan note below. The design itself is described in NEATH-VFB design, and the pins, registers and board requirements in NEATH-VFB interface. Figures come from the whole sign-off run from a clean checkout of commit 7aadc79 (run record signoff-1.1) unless a row or section names another run.
 
+Release 1.6
+-----------
+
+Release 1.6 is built again from its RTL, with release 1.5's queue-full interrupt among the design's own cells, and needs a full set of masks (run record signoff-1.6). The pins, pad ring, bond list, outline, supply grid and clocks are those of release 1.5, and its software runs unchanged. What changes for the board, the software and the tester:
+
+- The engine reset no longer holds up the ingest. While ``CTRL`` bit 1 is 1 the history takes and discards every line that arrives, and after the release it discards the rest of the scan in progress, so records return in the sixth whole scan after the release (NEATH-VFB interface, section Resets). In release 1.5 and earlier, video during the reset filled the ingest queue, every later window line was dropped and counted with ``IRQ_STATUS.dropped``, and up to four stale lines were taken after the release. Software that cleared ``LINES_DROPPED`` and the dropped bit after an engine reset for that reason no longer needs to.
+- ``REVISION`` reads ``0x0116``.
+- ``irq`` reaches its pin at most 5.27 ns after the core clock's arrival at its register at the slow corner, within the 7.474 ns of NEATH-VFB interface, section Board timing, and the sheet below has a row for it.
+- The board timing sheet below is taken again on release 1.6. In test mode ``scan_en`` now needs 6.64 ns before the falling edge of ``clk`` at the slow corner, against 3.86 ns in release 1.4, still inside the tester's window.
+- The chains are stitched anew, with 2609, 2609, 2609 and 2606 registers, so every scan pattern changes (section Scan).
+- The workload's core power is 43.45 mW as sign-off counts it (43.04 mW in release 1.5), and the static drop 0.32% on ``vdd`` and 0.26% on ``vss``. Every spare cell is free again. The hand-off views come from ``make views`` on the release 1.6 layout, and all twelve read-backs pass.
+
 Release 1.5
 -----------
 
@@ -500,7 +512,7 @@ North side, leads 65 to 80, east to west. The clock enters near the middle.
 Board timing sheet
 ------------------
 
-The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database of release 1.4 with sign-off's extraction (run record signoff-1.4, commit 2b02bdf), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
+The board's side of each interface is given in NEATH-VFB interface, section Board timing. The table gives the chip's side at its pins, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C), with every output driving 10 pF. The figures come from ``make board-timing`` on the final database of release 1.6 with sign-off's extraction (run record signoff-1.6, commit aaf699b; the ``irq`` row from the report of commit ca16313 on the same build), which writes each figure with the slack and constraint that it comes from. They include the clock uncertainty, the 5% derates and the board's driving cell, all counted against the chip. Inputs give the setup needed before the capturing edge and the hold needed after the launching edge; outputs give the earliest and latest change after the reference edge.
 
 .. list-table::
    :header-rows: 1
@@ -513,42 +525,47 @@ The board's side of each interface is given in NEATH-VFB interface, section Boar
    * - ``vid_data``, ``vid_valid``, ``vid_sol``, ``vid_sos``
      - ``vid_clk`` rising
      - setup / hold needed at the pins (a negative hold is none)
-     - 1.453 / 0.421 ns
-     - 0.687 / 0.279 ns
+     - 1.646 / 0.351 ns
+     - 0.792 / 0.217 ns
    * - ``det_data``, ``det_valid``, ``det_last``
      - ``det_clk`` rising
      - earliest / latest change after the edge
-     - 7.934 / 10.356 ns
-     - 7.982 / 9.393 ns
+     - 7.972 / 9.935 ns
+     - 8.028 / 9.205 ns
    * - ``det_ready``
      - ``det_clk`` rising
      - setup / hold needed at the pins (a negative hold is none)
-     - 8.718 / -6.686 ns
-     - 3.814 / -2.814 ns
+     - 8.657 / -6.666 ns
+     - 3.791 / -2.808 ns
    * - ``spi_miso``
      - ``spi_sck`` falling
      - earliest / latest change after the edge
-     - 6.269 / 7.534 ns
-     - 2.417 / 3.352 ns
+     - 6.219 / 7.482 ns
+     - 2.394 / 3.328 ns
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sck`` rising
      - setup / hold needed at the pins; the setup is ``spi_cs_n``'s before the falling edge at 25 ns, and a negative hold is none
-     - 3.126 / -0.582 ns
-     - 1.407 / -0.205 ns
+     - 2.508 / -0.532 ns
+     - 1.079 / -0.174 ns
    * - ``scan_in``, ``scan_en``
      - ``clk`` rising, test mode
      - setup / hold needed at the pins; the setup is ``scan_en``'s before the falling edge at 20 ns
-     - 3.859 / 1.016 ns
-     - 1.289 / 0.519 ns
+     - 6.642 / 1.024 ns
+     - 2.588 / 0.507 ns
    * - ``scan_out``
      - ``clk`` rising, test mode
      - earliest / latest change after the edge
-     - 7.311 / 9.492 ns
-     - 2.908 / 4.155 ns
+     - 7.477 / 10.329 ns
+     - 2.952 / 4.420 ns
+   * - ``irq``
+     - ``clk`` at its register's clock pin
+     - arrival at the pin, against the bound of 7.474 ns
+     - 5.273 ns
+     - 2.244 ns
 
-Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 7.9 to 10.4 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 6.6 ns of setup and 7.9 ns of hold at 59 MHz, against its 4 ns and 2 ns with 0.5 ns of board skew. ``spi_miso`` is valid 7.5 ns after the falling edge of ``spi_sck`` at the slow corner, against 20 ns. In test mode ``scan_en`` must reach the pin 3.86 ns before the falling edge of ``clk`` at the slow corner, 16.14 ns after the rising edge at 25 MHz, which the tester's window of 2 to 10 ns meets with 6.14 ns to spare (8.65 ns needed in release 1.3). ``scan_out`` changes 7.3 to 9.5 ns after the rising edge of ``clk`` in test mode, through the gate that holds it at 0 outside test mode, against the strobe 10 ns before the next edge. ``irq`` is sampled asynchronously and has no entry.
+Every figure lies inside the board's window of NEATH-VFB interface, section Board timing. The ``det_*`` outputs change 8.0 to 9.9 ns after the rising edge of ``det_clk`` at the pins, which leaves the host 7.0 ns of setup and 8.0 ns of hold at 59 MHz, against its 4 ns and 2 ns with 0.5 ns of board skew. ``spi_miso`` is valid 7.5 ns after the falling edge of ``spi_sck`` at the slow corner, against 20 ns. In test mode ``scan_en`` must reach the pin 6.64 ns before the falling edge of ``clk`` at the slow corner, 13.36 ns after the rising edge at 25 MHz, which the tester's window of 2 to 10 ns meets with 3.36 ns to spare (3.86 ns needed in release 1.4). ``scan_out`` changes 7.5 to 10.3 ns after the rising edge of ``clk`` in test mode, through the gate that holds it at 0 outside test mode, against the strobe 10 ns before the next edge. ``irq`` is sampled asynchronously and reaches its pin 5.27 ns after the core clock's arrival at its register at the slow corner, within the 7.474 ns that the interface gives.
 
-``det_clk`` runs at half the ``clk`` rate, 59 MHz at a 118 MHz ``clk``, and is held low while ``rst_n`` is low.
+``det_clk`` runs at half the ``clk`` rate, 59 MHz at a 118 MHz ``clk``, is held low while ``rst_n`` is low and toggles from the third rising edge of ``clk`` after ``rst_n`` rises.
 
 Simultaneous switching of the 19 detection outputs against their four I/O supply pads has not been analyzed, and neither have the bond wire lengths of the package.
 
@@ -563,8 +580,8 @@ Notes for the board and the package
 - ``spi_miso`` is driven at all times by a push-pull pad (``sg13g2_IOPadOut16mA``), at 0 while ``spi_cs_n`` is high in operation. A board that puts several SPI targets on one MISO line must add its own three-state buffer enabled by ``spi_cs_n``, because no three-state pad of the PDK is characterized for the 10 pF load. With ``test_mode`` at 1, ``spi_miso`` follows the SPI target's output register whatever ``spi_cs_n`` is.
 - The keep-out at the core's south-west corner, (380.16, 381.78) to (780.16, 781.78) um on the die, holds no cell, wire, grid strap or fill, on every layer. Product test places the process monitor there, and the chip GDS leaves it empty.
 - Every SRAM keeps a halo of 2.4 um beside its long edges and one row (3.78 um) above and below, in which no standard cell stands. It follows from the PDK's well rules (NEATH-VFB design, section SRAM halo) and matters only to a change of the layout.
-- ``det_clk`` is low while ``rst_n`` is low, and ``irq`` is an asynchronous level with no timing entry in the sheet above.
-- The timing models of the hand-off views (``make views``) leave out the bounds given to the clock crossings, ``irq`` and the scan outputs, so a package or board timer sees those paths tighter than the chip's own sign-off did, and the models have no arc at ``det_clk``, whose timing the sheet above gives.
+- ``det_clk`` is low while ``rst_n`` is low, and ``irq`` is an asynchronous level whose delay the last row of the sheet above bounds.
+- The timing models of the hand-off views (``make views``) leave out the bounds given to the clock crossings and ``irq``, so a package or board timer sees those paths tighter than the chip's own sign-off did, and the models have no arc at ``det_clk``, whose timing the sheet above gives.
 
 Scan
 ----
@@ -583,29 +600,29 @@ The tester holds ``test_mode`` at 1 and shifts all four chains at once at 25 MHz
    * - 0
      - 31
      - 35
-     - 2608
+     - 2609
      - 0
-     - 2608
+     - 2609
    * - 1
      - 32
      - 36
-     - 2608
+     - 2609
      - 0
-     - 2608
+     - 2609
    * - 2
      - 33
      - 37
-     - 2610 (2608 in release 1.4)
+     - 2609
      - 1
-     - 2609 (2607 in release 1.4)
+     - 2608
    * - 3
      - 34
      - 38
-     - 2607 (2605 in release 1.1)
+     - 2606
      - 22
-     - 2606 (2604 in release 1.1)
+     - 2605
 
-The figures are those of the release 1.2 netlist of run signoff-1.2, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. The ECO put the two new registers, ``irq_enable[4]`` and ``irq_status[4]``, into chain 3 after ``u_core.u_engine.u_sequencer.pass_elapsed[0]``, away from its scan-in end; the other three chains are those of release 1.1 (run signoff-1.1). Release 1.3 is placed and stitched anew. Its chains have the same lengths and falling-edge registers, with other members, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.3). The tester's patterns for all four chains change. Release 1.4 is placed and stitched anew as well, with the same lengths and falling-edge registers, and each chain now ends on a gate that passes its last register only while ``test_mode`` is 1, which adds no shift. The scan shift simulation unloaded every chain of its netlist (run signoff-1.4), and the spare registers stand outside the chains with their scan pins tied. Release 1.5 put ``irq_enable[5]`` into chain 2 after ``u_core.u_regs.grid_count[1]`` and ``irq_status[5]`` after ``u_core.u_regs.irq_status[0]``, and the scan shift simulation unloaded every chain of its netlist (run signoff-1.5). Its other 300 spare registers stand outside the chains.
+The figures are those of the release 1.6 netlist of run signoff-1.6, checked by the scan shift simulation on that netlist, which unloaded every chain and compared ``spi_miso`` at every shift. Release 1.6 is placed and stitched anew, so its chains have other members than those of release 1.5 (2608, 2608, 2610 and 2607 registers), and the tester's patterns for all four chains change. Each chain ends on a gate that passes its last register only while ``test_mode`` is 1, which adds no shift, and the 302 spare registers stand outside the chains with their scan pins tied.
 
 Floorplan note
 --------------

@@ -396,3 +396,23 @@ Each row is a run of the flow that decided something. Slacks are in ns at the sl
      - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
      - 1.236 mm2
      - `release-1.5 <release-1.5.rst>`__
+   * - signoff-1.6
+     - aaf699b
+     - ``make signoff`` from a clean checkout: the history mend, the ``irq`` bound and release 1.5's change to the GDS, own checks, whole sign-off, release targets, slew stand-in
+     - +0.677 (shift slow), +1.282 (func slow)
+     - 0.000
+     - +0.095 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; goals 5 of 5; electrical open on the two tool rows; slew stand-in passes
+     - 1.244 mm2
+     - `signoff-1.6 <signoff-1.6.rst>`__
+   * - release-1.6
+     - build of aaf699b
+     - ``signoff run signoff/neath_vfb.toml --release`` on the build of signoff-1.6
+     - +0.677 (shift slow), +1.282 (func slow)
+     - 0.000
+     - +0.095 (fast)
+     - \-
+     - DRC 0 markers, LVS 24 of 24; electrical fails on the two tool rows
+     - 1.244 mm2
+     - `release-1.6 <release-1.6.rst>`__
