@@ -8,7 +8,7 @@ Release 1.6
 
 Release 1.6 is built again from its RTL, with release 1.5's queue-full interrupt among the design's own cells, and needs a full set of masks (run record signoff-1.6). The pins, pad ring, bond list, outline, supply grid and clocks are those of release 1.5, and its software runs unchanged. What changes for the board, the software and the tester:
 
-- The engine reset no longer holds up the ingest. While ``CTRL`` bit 1 is 1 the history takes and discards every line that arrives, and after the release it discards the rest of the scan in progress, so records return in the sixth whole scan after the release (NEATH-VFB interface, section Resets). In release 1.5 and earlier, video during the reset filled the ingest queue, every later window line was dropped and counted with ``IRQ_STATUS.dropped``, and up to four stale lines were taken after the release. Software that cleared ``LINES_DROPPED`` and the dropped bit after an engine reset for that reason no longer needs to.
+- The engine reset no longer holds up the ingest. While ``CTRL`` bit 1 is 1 the history takes and discards every line that arrives, and after the release it discards lines until the first window line of a scan, so records return in the sixth scan whose first window line arrives after the release (NEATH-VFB interface, section Resets). In release 1.5 and earlier, video during the reset filled the ingest queue, every later window line was dropped and counted with ``IRQ_STATUS.dropped``, and up to four stale lines were taken after the release. Software that cleared ``LINES_DROPPED`` and the dropped bit after an engine reset for that reason no longer needs to.
 - ``REVISION`` reads ``0x0116``.
 - ``irq`` reaches its pin at most 5.27 ns after the core clock's arrival at its register at the slow corner, within the 7.474 ns of NEATH-VFB interface, section Board timing, and the sheet below has a row for it.
 - The board timing sheet below is taken again on release 1.6. In test mode ``scan_en`` now needs 6.64 ns before the falling edge of ``clk`` at the slow corner, against 3.86 ns in release 1.4, still inside the tester's window.

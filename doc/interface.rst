@@ -211,7 +211,7 @@ A slot is valid once a whole scan has been written into it. Records are sent for
 - the first scan after an ingest reset,
 - a scan start at which one or more whole scans were skipped, because every line of them was dropped or the ingest was in reset.
 
-The first scan after a clear is number 0 in the record, and each later scan adds 1. After the engine reset the history discards words until the next scan start. A scan cut off by the engine reset does not end in the history, so it neither counts in ``SCANS`` nor sets ``IRQ_STATUS.scan_done``.
+The first scan after a clear is number 0 in the record, and each later scan adds 1. Which scan is number 0 after the engine reset is given in section Resets. A scan cut off by the engine reset does not end in the history, so it neither counts in ``SCANS`` nor sets ``IRQ_STATUS.scan_done``.
 
 Hypotheses
 ----------
@@ -460,7 +460,7 @@ Each reset bit of ``CTRL`` holds its unit in reset while it is 1. The host write
      - the ingest waits for a scan start; the history for its first scan
    * - engine reset
      - stops the pass in progress and discards its records that are not yet queued; clears the slot valid bits and the scan number; empties the newest-line store. The history takes and discards every line that the ingest queues, so video during the reset drops no line
-     - the history discards words until the next scan start; counters and registers keep their values
+     - the history discards lines until the first window line of a scan, which starts scan 0, also when that scan started during the reset; counters and registers keep their values
    * - ingest reset
      - empties the ingest queue, resetting its write and read pointers together; drops the line in progress without counting it
      - the ingest waits for a scan start, and that scan clears the slot valid bits
